@@ -54,7 +54,7 @@ Input                func                            shift
 reset inputs         asynchronous, bounded           1 (held inactive)
 ==================== =============================== ================================================
 
-The reset inputs are ``lclk_rst_n`` at the lane, and ``core_rst_n``, ``cfg_rst_n`` and ``lclk0_rst_n`` to ``lclk3_rst_n`` at the top. The lane's ``core_rst_n`` comes from a register of the top, so it is a synchronous input with the boundary budget in both modes.
+The reset inputs are ``lclk_rst_n`` at the lane, and ``core_rst_n``, ``cfg_rst_n`` and ``lclk0_rst_n`` to ``lclk3_rst_n`` at the top. The lane's ``core_rst_n`` comes from the second stage of the top's core reset synchronizer, so it is a synchronous input with the boundary budget in both modes.
 
 In shift mode every register is clocked by ``scan_clk``, so the functional paths into synchronizers are timed as ordinary single-clock paths, without exceptions.
 
@@ -159,7 +159,7 @@ core_clk registers                                     ``u_reg_front.request_wri
                                                        ``request_wdata``
 ``u_reg_front.cfg_rdata``                              core_clk (``read_data``)         held until the request falls, taken behind the synchronized acknowledge
 pin ``lclk_rst_n`` of ``u_lane0`` to ``u_lane3``       port ``lclkN_rst_n``             each lane synchronizes its own reset
-lclkN registers of lane N                              ``lane_rst_n``                   the lane takes its core reset into lclk through ``u_core_reset_to_dac``
+lclkN registers of lane N                              ``u_core_reset_sync``            the lane takes its core reset into lclk through ``u_core_reset_to_dac``
 ====================================================== ================================ ========================================================
 
 The first eight rows are in the lane, the rest in the top. The held address and data are named at their source, because synthesis can rebuild some of the core side's address registers under names of its own (six of them had no name in a trial synthesis). At the top each lane is a Liberty view, so the last two rows end at the lane's pins, and the lane's own constraints cover the synchronizers inside it. The patterns name the synchronizer instances and registers with a wildcard between the levels of the hierarchy (``u_out_fifo*u_write_ptr_sync*stage1*/D``), so they match whichever separator synthesis puts into the flat names.

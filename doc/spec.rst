@@ -100,7 +100,7 @@ The FIFO is read two or three ``lclk`` cycles after the write and the launch flo
 Resets
 ------
 
-Each domain has its own reset, and a reset of one domain is carried into the domains it talks to. ``core_rst_n`` is synchronized once in the top and sent to the lanes as a registered synchronous reset, so every core flop leaves reset on the same cycle. ``lclkN_rst_n`` is synchronized in its lane, and ``lclkN`` must run during the reset. ``cfg_rst_n`` resets the register port front end. Every flop has a synchronous reset, because ASAP7 scan flops have no asynchronous clear. The minimum lengths are in the interface manual.
+Each domain has its own reset, and a reset of one domain is carried into the domains it talks to. ``core_rst_n`` is synchronized once in the top and sent to the lanes; the top and each lane take it into one register of their own, which fans out locally, so every core flop leaves reset on the same cycle. ``lclkN_rst_n`` is synchronized in its lane, and ``lclkN`` must run during the reset. ``cfg_rst_n`` resets the register port front end. Every flop has a synchronous reset, because ASAP7 scan flops have no asynchronous clear. The minimum lengths are in the interface manual.
 
 Floorplan
 ---------

@@ -30,6 +30,7 @@ module drv_lane #(
 
   logic                          clk;
   logic                          dac_clk;
+  logic                          rst_n;
   logic                          dac_rst_n;
   logic                          dac_rst_core_n;
   logic                          core_rst_dac_n;
@@ -87,6 +88,11 @@ module drv_lane #(
     .clk_out  (dac_clk)
   );
 
+  // core reset, taken once into the lane and fanned out from here
+  always_ff @(posedge clk) begin
+    rst_n <= core_rst_n;
+  end
+
   // resets, each carried into the other clock
   drv_reset_sync u_dac_reset_sync (
     .clk        (dac_clk),
@@ -106,13 +112,13 @@ module drv_lane #(
     .sync_rst_n (core_rst_dac_n)
   );
 
-  assign write_rst_n = core_rst_n & dac_rst_core_n;
+  assign write_rst_n = rst_n & dac_rst_core_n;
   assign read_rst_n = dac_rst_n & core_rst_dac_n;
 
   // registers and gate table
   drv_lane_regs #(.TONES(TONES)) u_regs (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (rst_n),
     .fill_rst_n     (dac_rst_core_n),
     .ctl_valid      (ctl_valid),
     .ctl_write      (ctl_write),
@@ -146,7 +152,7 @@ module drv_lane #(
 
   drv_gate_table u_gate_table (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (rst_n),
     .stage_write    (stage_write),
     .stage_data     (stage_data),
     .commit         (commit),
@@ -162,7 +168,7 @@ module drv_lane #(
   // starts, echo segments and envelope addresses
   drv_echo_seq #(.TONES(TONES)) u_echo_seq (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (rst_n),
     .st_valid     (st_valid),
     .st_tone      (st_tone),
     .st_entry     (st_entry),
@@ -189,7 +195,7 @@ module drv_lane #(
   for (genvar t = 0; t < TONES; t++) begin : gen_tone
     drv_tone_engine #(.CARRIERS(3 - TONES)) u_tone_engine (
       .clk          (clk),
-      .rst_n        (core_rst_n),
+      .rst_n        (rst_n),
       .scan_en      (scan_en),
       .carrier_load (carrier_load[t +: 3 - TONES]),
       .carrier_phase(carrier_phase),
@@ -214,7 +220,7 @@ module drv_lane #(
 
   drv_summer #(.TONES(TONES)) u_summer (
     .clk    (clk),
-    .rst_n  (core_rst_n),
+    .rst_n  (rst_n),
     .samples(samples),
     .busy   (sample_busy),
     .word   (write_word)

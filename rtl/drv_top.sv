@@ -46,7 +46,6 @@ module drv_top (
   logic         cfg_clock;
   logic         core_sync_rst_n;
   logic         rst_n;
-  logic [3:0]   lane_rst_n;
   logic         cfg_sync_rst_n;
   logic         core_in_cfg_rst_n;
   logic         cfg_in_core_rst_n;
@@ -179,10 +178,9 @@ module drv_top (
     .sync_rst_n (cfg_in_core_rst_n)
   );
 
-  // one register for the top and one for each lane, and every core flop leaves reset on the same cycle
+  // one register for the top and one inside each lane, so every core flop leaves reset on the same cycle
   always_ff @(posedge clk) begin
     rst_n <= core_sync_rst_n;
-    lane_rst_n <= {4{core_sync_rst_n}};
   end
 
   assign front_rst_n = cfg_sync_rst_n & core_in_cfg_rst_n;
@@ -413,7 +411,7 @@ module drv_top (
   // lanes
   drv_lane u_lane0 (
     .core_clk   (core_clk),
-    .core_rst_n (lane_rst_n[0]),
+    .core_rst_n (core_sync_rst_n),
     .st_valid   (st_valid[0]),
     .st_tone    (st_tone[0]),
     .st_entry   (st_entry[0]),
@@ -441,7 +439,7 @@ module drv_top (
 
   drv_lane u_lane1 (
     .core_clk   (core_clk),
-    .core_rst_n (lane_rst_n[1]),
+    .core_rst_n (core_sync_rst_n),
     .st_valid   (st_valid[1]),
     .st_tone    (st_tone[1]),
     .st_entry   (st_entry[1]),
@@ -469,7 +467,7 @@ module drv_top (
 
   drv_lane u_lane2 (
     .core_clk   (core_clk),
-    .core_rst_n (lane_rst_n[2]),
+    .core_rst_n (core_sync_rst_n),
     .st_valid   (st_valid[2]),
     .st_tone    (st_tone[2]),
     .st_entry   (st_entry[2]),
@@ -497,7 +495,7 @@ module drv_top (
 
   drv_lane u_lane3 (
     .core_clk   (core_clk),
-    .core_rst_n (lane_rst_n[3]),
+    .core_rst_n (core_sync_rst_n),
     .st_valid   (st_valid[3]),
     .st_tone    (st_tone[3]),
     .st_entry   (st_entry[3]),

@@ -154,7 +154,7 @@ if {$timing_mode ne "shift"} {
   set ready_first [get_pins -hierarchical u_reg_front*u_ready_sync*stage1*/D]
   set held_request [get_cells -hierarchical {u_reg_front*request_write* u_reg_front*request_addr* u_reg_front*request_wdata*}]
   set held_read_data [get_pins -hierarchical u_reg_front*cfg_rdata*/D]
-  set lane_reset [get_cells -hierarchical lane_rst_n*]
+  set lane_reset [get_cells -hierarchical u_core_reset_sync*stage2*]
 
   # core_rst_n is asynchronous and reaches only its synchronizers in core_clk and cfg_clk
   set_max_delay $period -ignore_clock_latency -from [get_ports core_rst_n] -to $core_reset_first
@@ -181,7 +181,7 @@ if {$timing_mode ne "shift"} {
   foreach lane $lanes {
     # each lane synchronizes its own dac reset, so the top only carries it to the lane's pin
     set_max_delay $period -ignore_clock_latency -from [get_ports lclk${lane}_rst_n] -to [get_pins u_lane$lane/lclk_rst_n]
-    # the registered core reset also enters the lane's reset synchronizer in lclk
+    # the synchronized core reset also enters the lane's reset synchronizer in lclk
     set_max_delay $period -ignore_clock_latency -from $lane_reset -to [get_clocks lclk$lane]
     # core_clk and lclk have no fixed phase, so that path has no hold check
     set_false_path -hold -from $lane_reset -to [get_clocks lclk$lane]

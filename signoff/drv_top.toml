@@ -78,7 +78,7 @@ reason = "each lane synchronizes its own dac reset (u_dac_reset_sync, u_dac_rese
 
 [[crossing]]
 scheme = "other"
-from = ["lane_rst_n"]
+from = ["u_core_reset_sync.stage2"]
 to = ["u_lane*.core_rst_n"]
 modes = ["func"]
-reason = "the registered core reset enters each lane's synchronizer into lclk (u_core_reset_to_dac), proved at the lane's level"
+reason = "the synchronized core reset enters each lane's synchronizer into lclk (u_core_reset_to_dac), proved at the lane's level"
