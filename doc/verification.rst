@@ -6,7 +6,7 @@ The block is verified by one self-checking testbench, ``drv_tb`` (tb/drv_tb.sv, 
 Testbench
 ---------
 
-The bench drives ``core_clk`` and the four ``lclkN`` at the period given by ``+period_ns`` (0.9412 ns), each ``lclkN`` at a phase drawn per run between 3% and 97% of a period from ``core_clk``, so that no edges coincide. ``cfg_clk`` runs at 8 ns with a random phase. ``scan_clk``, ``test_mode``, ``scan_en`` and ``scan_in`` stay low. Every reset is low at time 0 and is released in a random order, and no output is judged before the reset has had time to act. All stimulus comes from the bench's own generator, seeded by ``+seed``, so a run gives the same words in every simulator and on every netlist. The bench writes every envelope word and gate table entry that it plays, and never relies on the contents of an SRAM after power-up.
+The bench drives ``core_clk`` and the four ``lclkN`` at the period given by ``+period_ns`` (0.9412 ns), each ``lclkN`` at a phase drawn per run between 3% and 97% of a period from ``core_clk``, so that no edges coincide. ``cfg_clk`` runs at 8 ns with a random phase. ``scan_clk``, ``test_mode``, ``scan_en`` and ``scan_in`` stay low until the end of the run, where test mode is checked. Every reset is low at time 0 and is released in a random order, and no output is judged before the reset has had time to act. All stimulus comes from the bench's own generator, seeded by ``+seed``, so a run gives the same words in every simulator and on every netlist. The bench writes every envelope word and gate table entry that it plays, and never relies on the contents of an SRAM after power-up.
 
 The register port host holds a request until its acknowledge. Status reads are presented back to back, each in the cycle after the previous acknowledge, and ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` carry random values while no request is up.
 
@@ -16,7 +16,7 @@ The reference model is a bit-exact, cycle-based model of the block's function. I
 
 A timer-set word that is taken while starts are queued or in flight is held in the model until the last of them has left its queue. The queued starts are released in the old time base, and V + (c - c0) applies from the next cycle. The design may also wait for its update pipeline, so a ``TIME_LO`` read between that cycle and the next rise of ``cmd_ready`` may return either base.
 
-The model runs 64 core cycles behind the link. By then every register access that affects a cycle has been acknowledged, and the cycle in which a frame store access took effect is known. The bench compares the DAC ports against the model in the ``lclk`` domains. After each FIFO start it takes the first word with samples or valid, finds the offsets (1 to 40 core cycles) at which the model's word stream holds that word, and from then on compares every ``lclk`` word, valid or not, against the model at each offset that is still possible. A lane is aligned when one offset remains. A FIFO start is expected after each reset, each ``FIFO_FILL`` write of a value from 1 to 6 and each ``lclk`` pause, and at no other time.
+The model runs 64 core cycles behind the link. By then every register access that affects a cycle has been acknowledged, and the cycle in which a frame store access took effect is known. The bench compares the DAC ports against the model in the ``lclk`` domains. After each FIFO start it takes the first word with samples or valid, finds the offsets (1 to 40 core cycles) at which the model's word stream holds that word, and from then on compares every ``lclk`` word, valid or not, against the model at each offset that is still possible. A lane is aligned when one offset remains. A FIFO start is expected after each reset, each ``FIFO_FILL`` write of a value from 1 to 6 and each ``lclk`` pause, and at no other time. After ``lclk`` periods that the bench leaves out where the FIFO must not see a drift, the lane is aligned again whether or not its FIFO restarted, and ``LANE_STATUS.FIFO`` must stay clear.
 
 Checks
 ~~~~~~
@@ -29,9 +29,11 @@ DAC words                       every word of every lane equals the model's, dat
                                 asserted, after a grace of 16 ``lclk`` cycles (core reset) or 6 (lane reset)
 FIFO delay                      the time from the core edge of a FIFO write to the launching ``lclk`` edge,
                                 after every FIFO start, equals the lane's first delay plus one period for
-                                each step of ``FIFO_FILL.SET`` above 2; the lanes' delays at equal fill differ
-                                by less than a period
-``fclkN``                       low while ``lclkN`` is high and high while it is low
+                                each step of ``FIFO_FILL.SET`` above 2, or one period more after a single
+                                left-out ``lclk`` edge; the lanes' delays at equal fill differ by less than a
+                                period
+``fclkN``                       low while ``lclkN`` is high and high while it is low; in test mode, low while
+                                ``scan_clk`` is high and high while it is low, whatever ``lclkN`` does
 ``cmd_ready``                   low from the fifth cycle of a core reset; low for at least 64 cycles after it
                                 ends and high within 80; no transfer during a reset
 link hold                       a word held for more than 24 cycles needs a full queue for its start, queued
@@ -53,7 +55,7 @@ register reads                  every read against the model; status bits and co
 frame store accesses            exactly one cycle with ``cmd_ready`` low between request and acknowledge, or
                                 cycles in which a timer-set word is held; the access is done in link order at
                                 that cycle
-``scan_out``                    zero in every cycle
+``scan_out``                    zero in every cycle, in test mode too
 end of run                      every lane compared words with samples; the final status and counters read
 =============================== ================================================================================
 
@@ -88,7 +90,8 @@ Run                       Drives and checks                                     
                           Timer-set words right behind a start at lead 16 and one at lead 0. ORDER and
                           STALE set, and a timer set clearing the last time. A timer set below 2^37,
                           frames updated before the tick, and a tick with an update in every cycle
-                          around it.
+                          around it, once with one frame and twice with all 64 frames holding a later
+                          update time from before the timer set.
 ``test=pulses,seed=5``    200 plain pulses of random shape and amplitude on both tones, with overlaps. R1, S5
                           Control-role gates to three targets in turn on one lane, and a target-role
                           gate with a tone 1 pulse beside it. Two lanes on one frame compared word for
@@ -110,11 +113,16 @@ Run                       Drives and checks                                     
                           Frequencies, map, staging registers and gate table read zero after it, and
                           unwritten entries play silent pulses. Fills 4 and 5, then each lane's lclk
                           reset during a pulse with the others playing, and the fill read back as 2.
+                          A ``FIFO_FILL`` write during a 120-cycle lclk pause. After an lclk reset
+                          on every lane, one lclk edge left out at each of the next 32 edges, and a
+                          300-cycle lclk stop before the read side leaves its reset, with a
+                          ``FIFO_FILL`` write on every lane during the stop.
 ``test=resets,seed=8``    A core reset alone with traffic, queued starts and a register write in       R4, R5, R14
                           flight and a word held through it. A register port reset alone with a
                           request outstanding, and the request presented again. Each lclk reset alone.
                           A core reset of 48 cycles at each of 36 cycles of a register transfer, and a
-                          register port reset of 4 cycles at each of 40. lclk resets and core resets
+                          register port reset of 4 cycles at each of 40, and at each of 28 cycles of
+                          a lane register write. lclk resets and core resets
                           at each cycle of a first word's FIFO crossing. All resets together from
                           random traffic, three times. lclk runs through all of them.
 ``test=random,seed=9``    Six rounds of 400 random words with every flag, reserved words, broadcast    all
@@ -122,6 +130,8 @@ Run                       Drives and checks                                     
                           traffic.
 ``test=random,seed=10``   The same with another seed.                                                  all
 ========================= ============================================================================ ========================
+
+Every run ends in test mode, after its last check of the block. With ``test_mode`` high and ``scan_en`` low, ``scan_clk`` is held low, raised and lowered again, two ``lclk`` periods at each level, and every ``fclkN`` must be its inverse while ``scan_out`` stays zero. ``scan_clk`` is changed only once because the design files state no period for it. The block is not judged after this, since the switch of its clocks cuts cycles short.
 
 The other findings are covered outside the bench: R7 by the lane's sign-off timing and the flat timing script, R9 by the early sign-off run on the placed top, R10 and S2 by the first top placement, R11 by the floorplan target script, and R12 by the scan shift simulation.
 
@@ -135,19 +145,19 @@ Every run passes on the RTL at both levels (``signoff run signoff/drv_top.toml -
 ========================= ======== ===================
 Run                       Result   Run time (s)
 ========================= ======== ===================
-``test=workload,seed=1``  pass     0.7
-``test=frames,seed=2``    pass     0.9
-``test=starts,seed=3``    pass     0.7
-``test=timebase,seed=4``  pass     0.7
-``test=pulses,seed=5``    pass     0.9
-``test=regs,seed=6``      pass     1.3
-``test=fifo,seed=7``      pass     1.6
-``test=resets,seed=8``    pass     2.2
-``test=random,seed=9``    pass     1.1
-``test=random,seed=10``   pass     0.9
+``test=workload,seed=1``  pass     0.8
+``test=frames,seed=2``    pass     1.1
+``test=starts,seed=3``    pass     0.8
+``test=timebase,seed=4``  pass     1.0
+``test=pulses,seed=5``    pass     1.1
+``test=regs,seed=6``      pass     1.8
+``test=fifo,seed=7``      pass     2.0
+``test=resets,seed=8``    pass     2.6
+``test=random,seed=9``    pass     1.3
+``test=random,seed=10``   pass     1.0
 ========================= ======== ===================
 
-The ten runs take 11 s together, and up to half as much again on a loaded machine. The whole bench check of sign-off, build included, takes 33 s at the top and up to 59 s at the lane.
+The ten runs take 14 s together, and up to half as much again on a loaded machine. The whole bench check of sign-off, build included, takes 44 s at the top and 48 s at the lane on two cores.
 
 Figures
 ~~~~~~~
@@ -184,51 +194,59 @@ let a dropped reserved word take part in ORDER      ``regs``       read of ``STA
 let an ``lclk`` reset set ``LANE_STATUS.FIFO``      ``fifo``       read of ``STATUS``
 =================================================== ============== ===============================================
 
+Coverage
+~~~~~~~~
+
+``signoff run signoff/drv_top.toml --only coverage`` and the same on signoff/drv_lane.toml pass with no exclusion.
+
+========= ======================= =======================
+Level     Lines                   Branches
+========= ======================= =======================
+top       1348 of 1349 (99.93%)   843 of 844 (99.88%)
+lane      787 of 787 (100%)       635 of 635 (100%)
+========= ======================= =======================
+
+The one point left is the saturation of ``LATE_COUNT`` (rtl/drv_reg_core.sv:282), which needs 2^32 late starts. It is reachable through the ports, so it carries no exclusion, but no run can last that long. Three tests were added for the points that the earlier bench missed (top 99.85% and 99.53%, lane 99.87% and 99.69%): test mode at the end of every run for the scan clock input of ``drv_clock_mux``, a register port reset during a lane register write for an access that the core finishes unacknowledged, and a ``FIFO_FILL`` write while ``lclk`` is paused for a restart of a write side that is already stopped.
+
 Mutants
 ~~~~~~~
 
-``signoff run signoff/drv_top.toml --only mutants`` passes, with 26 of 30 mutants caught over all modules (2 more proved equivalent) and 17 of 20 in control logic. ``timebase`` is the first run to catch most of them.
+``signoff run signoff/drv_top.toml --only bench,mutants`` passes, with 29 of 30 mutants caught over all modules (2 more proved equivalent) and 18 of 20 in control logic. The earlier bench caught 26 and 17 of the same draw. Four tests catch its survivors:
 
-The first draw left 25 of 30 and 16 of 20. Two tests were added for its survivors and catch them: the fill in use read back as SET or SET + 1 in the ``fifo`` and ``workload`` runs (a bit of the synchronized read pointer decoded wrong, caught by ``workload``), and the frequencies and map read after a core reset in the ``fifo`` and ``resets`` runs (the frequency table kept through a reset, caught by ``resets``). Two more tests were aimed at mutant 0 and do not catch it: a start below an old update time after a timer set with another frame's update between, in ``frames``, and an ageing tick with an update in every cycle around it, in ``timebase``. They stay as checks of the valid bit rules. The survivors that remain cannot be caught through the ports within the manual:
+========= ============================================================ ==============================================
+Mutant    Change                                                       Test that catches it
+========= ============================================================ ==============================================
+0         an update's frame compare stuck at 1 in the valid bits       ``timebase``: every frame holds a later update
+          (rtl/drv_frame_store.sv:284)                                 time, and a tick with an update leaves all but
+                                                                       the updated frame invalid (STALE stays clear)
+26        first stage of lane 2's ``lclk`` reset synchronizer stuck    ``fifo``: an ``lclk`` stop before the read side
+          at 1 (rtl/drv_reset_sync.sv:11)                              leaves its reset, where the write side must
+                                                                       not start (``LANE_STATUS.FIFO`` stays clear)
+28        scan clock input of a clock mux stuck at 0                   test mode at the end of every run
+          (rtl/drv_clock_mux.sv:8)
+108       the read side no longer starts at SET + 1                    ``fifo``: one ``lclk`` edge left out at each
+          (rtl/drv_out_fifo.sv:130)                                    edge around a FIFO start
+========= ============================================================ ==============================================
+
+The survivors that remain cannot be caught through the ports within the manual:
 
 ========= ============================================================ ==============================================
 Mutant    Change                                                       Why no test catches it
 ========= ============================================================ ==============================================
-0         an update's frame compare stuck at 1 in the valid bits       a frame that is valid but not updated since the
-          (rtl/drv_frame_store.sv:284)                                 previous tick needs two ticks without a timer
-                                                                       set between, 2^37 cycles
 5         the held request address loaded while a request is up        the host holds ``cfg_addr`` until the
           (rtl/drv_reg_front.sv:56)                                    acknowledge, as the manual requires
-26        first stage of lane 2's ``lclk`` reset synchronizer stuck    it releases the read side one cycle earlier,
-          at 1 (rtl/drv_reset_sync.sv:11)                              and the manual gives no cycle for a restart
-28        scan clock input of a clock mux stuck at 0                   it acts only with ``test_mode`` high
-          (rtl/drv_clock_mux.sv:8)
-106       the FIFO's stop counter wraps (rtl/drv_out_fifo.sv:105)      it delays a restart, and the manual gives no
-                                                                       upper bound for one
-108       the read side no longer starts at SET + 1                    it needs the synchronized write pointer to
-          (rtl/drv_out_fifo.sv:130)                                    skip a value, which fixed phases never do
-109       the read side starts without the write side running          no run met a stopped write side whose pointer
-          (rtl/drv_out_fifo.sv:130)                                    was seen at the set fill
+106       the FIFO's stop counter wraps (rtl/drv_out_fifo.sv:105)      it delays a restart behind a long ``lclk``
+                                                                       pause by up to 7 cycles, and the manual gives
+                                                                       no upper bound for a restart
+109       the read side starts without the write side running          the write side clears its run bit and pointer
+          (rtl/drv_out_fifo.sv:130)                                    on one edge and both cross in two stages, so
+                                                                       without metastability the read side never sees
+                                                                       a stopped write side at the set fill
 ========= ============================================================ ==============================================
 
-``signoff run signoff/drv_lane.toml --only mutants`` passes, with 28 of 30 mutants caught over all modules (1 more proved equivalent and 1 set aside) and 19 of 20 in control logic. Two tests in ``regs`` were added for the survivors of the earlier draw and catch them: ``FIFO_FILL`` writes of 0, 7 and 15 during a pulse (a write of 0 taken, mutant 3), and tone 1 envelope writes and reads at ``TONES`` = 1 with the tone 0 words read and played after them (a tone 1 address reaching the tone 0 SRAM, mutant 103). The core reset of the ``fifo`` run now falls in the middle of a pulse on every lane, and does not catch mutant 14. The survivors:
+``signoff run signoff/drv_lane.toml --only bench,mutants`` passes, with 30 of 30 mutants caught over all modules (1 more proved equivalent and 1 set aside) and 20 of 20 in control logic. The earlier bench caught 29 and 19 of the same draw. Its survivors were mutant 14, the scan clock input of a clock mux stuck at 0, now caught by test mode, and mutant 95, a restart that sets the write side running at once while it is stopped (rtl/drv_out_fifo.sv:104), now caught in ``fifo`` by the ``FIFO_FILL`` writes during the ``lclk`` stop after its reset, where the write side would start without the read side and time out.
 
-========= ============================================================ ==============================================
-Mutant    Change                                                       Why no test catches it
-========= ============================================================ ==============================================
-14        a core reset no longer clears the FIFO's write side          the read side is cleared and starts again when
-          (rtl/drv_lane.sv:109)                                        it sees the running write pointer at the set
-                                                                       fill, so the delay and alignment are those of
-                                                                       a restart; the write side holds only words of
-                                                                       the reset core, zero with valid low, long
-                                                                       before ``cmd_ready`` rises, and the manual
-                                                                       gives no cycle for the restart
-15        scan clock input of a clock mux stuck at 0                   it acts only with ``test_mode`` high
-          (rtl/drv_clock_mux.sv:8)
-96        the FIFO's write side keeps running through a restart        as for 14: the read side starts again at the
-          (rtl/drv_out_fifo.sv:104)                                    set fill behind the running write pointer, and
-                                                                       only the time of the restart differs
-========= ============================================================ ==============================================
+Every new check was seen to fail on at least one of these mutants.
 
 Rules that the bench assumes
 ----------------------------
@@ -252,9 +270,9 @@ What the bench cannot reach
 * The 40-bit wrap is reached through a timer set, not by counting. Counter saturation needs 2^32 events.
 * A frequency or map write and a word that uses the written entry are never in flight together, and a gate table commit never races a start of its entry. The manual leaves those outcomes free, and the bench checks only that no word or start sees a mix.
 * Envelope accesses are kept 16 cycles from the start and end of a pulse, where the outcome depends on the pipeline.
-* Clock edges closer than 28 ps, metastability, ``lclk`` phase drift without a FIFO restart, and a pause shorter than a period. With fixed phases and no delays the FIFO read side always sees the write pointer at the set fill, never one word beyond it.
+* Clock edges closer than 28 ps, metastability, ``lclk`` phase drift, and a pause shorter than a period. The FIFO read side sees the write pointer one word beyond the set fill only where the ``fifo`` run leaves out an ``lclk`` edge.
 * The time that a FIFO takes to restart after a reset, for which the manual gives no upper bound.
-* Scan shift and ``test_mode``, which have a simulation of their own.
+* Scan shift, which has a simulation of its own. Test mode is checked only at ``fclkN`` and ``scan_out``, with ``scan_clk`` changed once, because the design files state no period for it.
 * Only the ``TONES`` value built into the RTL, which the bench reads from ``ID``. At ``TONES`` = 1 plain tone 1 pulses, starts on a busy tone 1, a carrier load that ends a plain tone 1 pulse, two tones summed and ``TONE_STATUS`` bit 1 are in the model but not exercised.
 * The RTL assertions in rtl/drv_start_queue.sv can fire at time 0, before any reset has acted, when Verilator starts from a random state. With ``+verilator+rand+reset+2 +verilator+seed+2`` the ``starts`` run stops at time 0 on the assertion at line 86 of ``gen_queue[4]``, and from all ones (``+verilator+rand+reset+1``) one in rtl/drv_intake.sv fires the same way. Such a run fails although the ports are correct. Sign-off runs the RTL bench from zeros, and the mutant and netlist runs carry no assertions, so none of them shows it.
 
@@ -267,3 +285,82 @@ The bench builds with the RTL, the SRAM models and its own files::
         model/drv_ref_pkg.sv tb/drv_tb_pkg.sv tb/drv_tb.sv
 
 A run is then, for example, ``obj_dir/Vdrv_tb +test=starts +seed=3 +period_ns=0.9412``. ``+verbose`` prints FIFO delays and resets, ``+trace`` prints every start that the model releases, and ``+keep_going`` prints up to 40 failures before the run ends.
+
+Checks of the signed-off levels
+-------------------------------
+
+The sign-off command judges each level on its own. Two scripts of the project cover the targets that cross the levels and those that the command does not measure. Both read the command's output folders of the two levels, build/signoff/drv_lane and build/signoff/drv_top (``SIGNOFF_LANE`` and ``SIGNOFF_TOP`` name others), and fail when a file is missing. Each prints a PASS or FAIL line with its figure and limit for every item, and exits with 1 on a miss and with 2 when it cannot run. ``make signoff-checks`` runs both, and their bad inputs, once both levels have a sign-off run.
+
+Flat timing
+~~~~~~~~~~~
+
+``make check-flat-timing`` (checks/flat_timing.sh) runs one OpenSTA session (checks/flat_timing.tcl) for each mode (func, shift) and corner (SS, FF, TT), two at a time on one thread each. A session reads the kit's Liberty of its corner and both levels' final netlists (layout/final.v), and links ``drv_top`` with ``u_lane0`` to ``u_lane3`` as netlists. It reads the top's parasitics (parasitics/CORNER.spef) first and then the lane's once for each copy, under its instance name. In the other order OpenSTA drops the lane's part of every net that crosses a lane's edge. The constraints are the top's SDC of the mode, with propagated clocks, and checks/flat_timing_lanes.sdc. That file repeats the lane's crossings and SRAM derate for each copy, because the top's SDC reaches a lane only at its pins, so it must follow every change to the lane's crossings.
+
+=================================== ======================================================================= ==============
+Item                                Passes when                                                             Judged
+=================================== ======================================================================= ==============
+``link``                            the four lanes are netlists and every other cell has a Liberty view     every session
+``annotation``                      at most 10 nets with a load have no parasitics                          every session
+``setup``, ``hold``                 the worst slack is not negative                                         every session
+``windowN_setup``, ``windowN_hold`` every DAC output of lane N is timed against ``fclkN`` at the top pin,   func, SS, FF
+                                    with the clock path that data and ``fclkN`` share credited, and the
+                                    worst slack is not negative
+``core_clk_insertion``, ``_skew``   at most 595 ps from the top port to every register and SRAM clock pin,  func, SS
+                                    lanes included, and at most 100 ps between the earliest and the latest
+``lclkN_insertion``, ``_skew``      at most 350 ps from the top buffer that drives lane N's ``lclk`` pin to func, SS
+                                    every sink in the lane, and at most 80 ps between them
+``latency``                         the top's ``bench_max_start_latency_ns`` plus the latest DAC output     func, SS
+                                    arrival after its ``lclk`` edge is at most 16.9416 ns
+=================================== ======================================================================= ==============
+
+A clock arrival is the late one, with the 5% derate, of the source's rising edge at the pin, which is the earlier of the pin's rise and fall arrivals whether the tree inverts the clock or not. The window at TT and the clock figures at FF and TT are printed as figures. The annotation limit leaves room for the few nets that can have no wire at all, such as one between abutting cells, and the report names them. The bench measures latency from the launching ``lclk`` edge of an ideal clock, so the script adds the way from the ``lclk`` port through the tree and the launch flop to the pin. The sign-off command judges the bench figure alone.
+
+Level targets
+~~~~~~~~~~~~~
+
+``make check-level-targets`` (checks/level_targets.sh) reads each level's final database (layout/final.odb) in OpenROAD, together with its synthesis report (build/LEVEL/reports/synth_stat.txt). A cell is a standard cell with a signal pin, so taps, fill and decaps are left out.
+
+==================== ==========================================================================================
+Item                 Passes when
+==================== ==========================================================================================
+``utilization``      synthesized cell and SRAM area over the level's region lies within 2.5 points of the target
+                     (lane 58%, top 52%), where the region is the lane's core, or the extent of the top's rows
+                     in the band, the column and the strip, and the final area is printed beside it
+``slvt``             at most 28% of the level's cells are SLVT
+``block slvt``       at most 28% of the cells of four lanes and the top are SLVT
+``channelN``         the gap between lanes N and N + 1 is at most 10 um where it holds no row (a plain channel)
+==================== ==========================================================================================
+
+The sign-off command itself judges the routing layers (``routing``, with the top layer of each level's limits), the split of static drop (``ir``, at most 1.0% in the lane and 2.0% in the top), the latency figure of the bench (``goals``) and each level's port budgets through its own constraints, so the scripts leave those out.
+
+Bad inputs
+~~~~~~~~~~
+
+``make check-flat-timing-cases`` and ``make check-level-targets-cases`` (checks/run_cases.sh) run a check on the sign-off output and on each bad input in tests/cases, two at a time. The flat timing cases run in func at SS only. Each case names the item that it must fail, and that item must pass on the sign-off output, or the case counts as failed.
+
+================================= ================================================================ =========================
+Case                              Bad input                                                        Item that must fail
+================================= ================================================================ =========================
+flat_timing_lane_netlist.tcl      the lane's netlist left out                                      ``link``
+flat_timing_spef_cut.tcl          the parasitics of ``u_lane2`` cut after half of their nets       ``annotation``
+flat_timing_fclk_late.tcl         60 ps more on the top's wire to the ``fclk0`` pin                ``window0_hold``
+flat_timing_lclk_skew.tcl         100 ps more on the clock wire to the valid launch flop of        ``lclk3_skew``
+                                  ``u_lane3``
+level_targets_channel.tcl         ``u_lane0`` placed 1.5 um further west                           ``drv_top channel0``
+level_targets_slvt.tcl            every cell of the lane swapped to its SLVT twin                  ``drv_lane slvt``
+level_targets_synth_area.tcl      the lane's synthesized area a quarter larger                     ``drv_lane utilization``
+================================= ================================================================ =========================
+
+What was run
+~~~~~~~~~~~~
+
+No sign-off run with a routed layout exists yet, so both scripts were run on input of the same form written from the detailed-placement databases of both levels: netlists without physical cells, parasitics estimated from placement (the same file for every corner) and the latency figure of the latest bench run. There is no clock tree in that data, so the timing and clock items fail there and their figures say nothing of the design. The link and annotation items pass (183,635 cells, no net without parasitics), and every session finishes, all six in 4.5 minutes. Every bad input above failed its item where the same data passed it.
+
+=================================== ===================== =====================
+Figure, on the placed databases      Lane                 Top
+=================================== ===================== =====================
+starting utilization                 58.2% of 7,593 um2   52.3% of 12,454 um2
+cell and SRAM area at placement      62.0%                58.7%
+SLVT share                           23.7%                8.7% (block 19.7%)
+plain channels                                            8.64 um and 8.64 um
+=================================== ===================== =====================

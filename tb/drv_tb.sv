@@ -153,7 +153,9 @@ module drv_tb;
   real lclk_offset [4];
   real cfg_offset = 0;
   int lclk_pause [4];
+  int lclk_gap [4];
   bit clocks_run = 0;
+  bit scan_phase = 0;
   real watchdog_ns = 0;
   bit verbose = 0;
   bit keep_going = 0;
@@ -226,6 +228,7 @@ module drv_tb;
   bit lane_latency_done [4];
   real lane_base_latency [4];
   bit lane_base_known [4];
+  bit lane_delay_slack [4];
   real lane_latency [4];
   longint lane_checked [4];
   longint lane_nonzero [4];
@@ -295,6 +298,12 @@ module drv_tb;
           lclk_pause[l] = 0;
           lane_grace_until[l] = $realtime + (LCLK_GRACE + 4) * period;
         end
+        if (lclk_gap[l] > 0) begin
+          restart_lane(l, cyc);
+          #(period * lclk_gap[l]);
+          lane_delay_slack[l] = lclk_gap[l] == 1;
+          lclk_gap[l] = 0;
+        end
       end
     end
 
@@ -307,19 +316,19 @@ module drv_tb;
       if ($realtime < lane_grace_until[l] || cyc < 0) sample.tag = TAG_GRACE;
       else if (!core_rst_n || !lclk_rst_n[l]) sample.tag = TAG_ZERO;
       else sample.tag = TAG_LIVE;
-      lane_samples[l].push_back(sample);
+      if (!scan_phase) lane_samples[l].push_back(sample);
       lclk_last_edge[l] = $realtime;
     end
 
     // fclk is lclk inverted
     always @(posedge lclk[l]) begin
       #(period / 4);
-      if (fclk[l] !== 1'b0) fail($sformatf("fclk%0d is not low while lclk%0d is high", l, l));
+      if (!scan_phase && fclk[l] !== 1'b0) fail($sformatf("fclk%0d is not low while lclk%0d is high", l, l));
     end
 
     always @(negedge lclk[l]) begin
       #(period / 4);
-      if (lclk[l] == 1'b0 && fclk[l] !== 1'b1) fail($sformatf("fclk%0d is not high while lclk%0d is low", l, l));
+      if (!scan_phase && lclk[l] == 1'b0 && fclk[l] !== 1'b1) fail($sformatf("fclk%0d is not high while lclk%0d is low", l, l));
     end
   end
 
@@ -329,7 +338,7 @@ module drv_tb;
     done = cyc;
     cyc = cyc + 1;
     edge_time[cyc % TRACE] = $realtime;
-    if (done >= 0) core_cycle_end(done);
+    if (done >= 0 && !scan_phase) core_cycle_end(done);
     drive_link();
   end
 
@@ -637,6 +646,12 @@ module drv_tb;
         note($sformatf("lane %0d: FIFO write to launch %0.3f ns at fill %0d", lane, lane_latency[lane], model.lanes[lane].fill_set));
       end else begin
         expected_latency = lane_base_latency[lane] + (model.lanes[lane].fill_set - 2) * period;
+        // a missing lclk edge leaves the read side one word further behind, or starts it one word late
+        if (lane_delay_slack[lane] && lane_latency[lane] - expected_latency > period / 2) begin
+          expected_latency += period;
+          note($sformatf("lane %0d: one word later after a left-out lclk edge", lane));
+        end
+        lane_delay_slack[lane] = 0;
         if (lane_latency[lane] - expected_latency > 0.001 || expected_latency - lane_latency[lane] > 0.001)
           fail($sformatf("lane %0d: FIFO write to launch %0.3f ns after a restart at fill %0d, expected %0.3f ns",
                          lane, lane_latency[lane], model.lanes[lane].fill_set, expected_latency));
@@ -1078,6 +1093,31 @@ module drv_tb;
     for (int k = 0; k < 6; k++) wait (!reset_go[k]);
   endtask
 
+  // lclk periods left out a set number of edges after the lane's lclk reset, on every lane at once, where the
+  // FIFO must not see a drift
+  bit gap_go [4];
+  int gap_edges [4];
+  int gap_periods [4];
+
+  for (genvar l = 0; l < 4; l++) begin : gap_agent
+    initial forever begin
+      wait (gap_go[l]);
+      lclk_reset(l, LCLK_RESET_MIN);
+      repeat (gap_edges[l]) @(posedge lclk[l]);
+      lclk_gap[l] = gap_periods[l];
+      wait (lclk_gap[l] == 0);
+      gap_go[l] = 0;
+    end
+  end
+
+  task automatic lclk_gaps(int edges, int periods);
+    for (int l = 0; l < 4; l++) begin
+      gap_edges[l] = edges;
+      gap_periods[l] = periods;
+      gap_go[l] = 1;
+    end
+  endtask
+
   task automatic lclk_stop(int lane, int cycles);
     @(posedge lclk[lane]);
     lclk_pause[lane] = cycles;
@@ -1144,9 +1184,40 @@ module drv_tb;
           fail($sformatf("lanes 0 and %0d: FIFO write to launch differs by %0.3f ns at equal fills", l, lane_relative_delay(0, l)));
       end
     $display("words %0d accepted, %0d register acknowledges, %0d cycles", accepted_count, ack_count, cyc);
+    check_test_mode();
     if (failures == 0) $display("BENCH PASS");
     $finish;
   endtask
+
+  // test mode hands every clock mux to scan_clk, so each fclk is scan_clk inverted whatever lclk does;
+  // scan_clk is raised once and not run, because the design file states no period for it, and the block is
+  // not judged after this, because the switch cuts its clocks short
+  task automatic check_test_mode();
+    section("test mode: every fclk follows scan_clk, scan_out stays low with scan_en low");
+    scan_phase = 1;
+    cfg_checks = 0;
+    test_mode = 1;
+    for (int step = 0; step < 3; step++) begin
+      scan_clk = step == 1;
+      repeat (8) begin
+        #(period / 4);
+        check_forwarded_clocks(!scan_clk);
+      end
+    end
+    test_mode = 0;
+    for (int l = 0; l < 4; l++) begin
+      @(posedge lclk[l]);
+      #(period / 4);
+      if (fclk[l] !== 1'b0) fail($sformatf("fclk%0d does not follow lclk%0d again after test mode", l, l));
+    end
+  endtask
+
+  function automatic void check_forwarded_clocks(bit expected);
+    for (int l = 0; l < 4; l++)
+      if (fclk[l] !== expected)
+        fail($sformatf("fclk%0d is %b in test mode with scan_clk %b", l, fclk[l], scan_clk));
+    if (scan_out !== 15'b0) fail($sformatf("scan_out %h in test mode with scan_en low", scan_out));
+  endfunction
 
   function automatic real lane_relative_delay(int a, int b);
     real difference;
@@ -1604,6 +1675,18 @@ module drv_tb;
     wait_quiet();
     check_status_clean();
     clear_status();
+
+    section("the same for every frame: each holds a later time, and only the updated one is valid after the tick");
+    for (int updated = 11; updated <= 12; updated++) begin
+      for (int f = 0; f < 64; f++) void'(send(update_word(40'h20_0000_0000 + 40'd10000, 6'(f), 24'(f))));
+      void'(send(timer_word(40'h20_0000_0000 - 40'd60)));
+      for (int i = 0; i < 150; i++) void'(send_lead(update_word(0, 6'(updated), 24'(i)), 20));
+      for (int f = 0; f < 64; f++)
+        if (f != updated) void'(send_lead(start_word(0, 6'(f), f % 4, (f / 4) % 2, 1), 30));
+      wait_quiet();
+      check_status_clean();
+      clear_status();
+    end
     check_status_clean();
   endtask
 
@@ -1974,6 +2057,23 @@ module drv_tb;
     play_on(1);
     clear_status();
 
+    section("a FIFO_FILL write while lclk is paused restarts the stopped FIFO at the new fill");
+    void'(send_lead(start_word(0, 6'd1, 1, 0, 6), 20));
+    wait_cycles(60);
+    @(posedge lclk[1]);
+    lclk_pause[1] = 120;
+    wait_cycles(16);
+    cfg_write_word(12'h581, 32'd4);
+    wait (lclk_pause[1] == 0);
+    wait_quiet();
+    wait_model(LAG + 32);
+    cfg_read(12'h580);
+    play_on(1);
+    cfg_fill_steady = 1;
+    repeat (3) cfg_read(12'h581);
+    cfg_fill_steady = 0;
+    clear_status();
+
     section("equal fills on every lane, a core reset in the middle of a pulse, and the lanes aligned again");
     for (int l = 0; l < 4; l++) cfg_write_word(12'h481 + 12'(l * 256), 32'd3);
     for (int l = 0; l < 4; l++) play_on(l);
@@ -2015,6 +2115,24 @@ module drv_tb;
       play_on(l);
       cfg_read(12'h481 + 12'(l * 256));
     end
+    check_status_clean();
+
+    section("one lclk edge left out at each edge around the FIFO start after an lclk reset: no FIFO error");
+    for (int edges = 0; edges < 32; edges++) begin
+      lclk_gaps(edges, 1);
+      for (int l = 0; l < 4; l++) wait (!gap_go[l]);
+      align_lanes();
+    end
+    for (int l = 0; l < 4; l++) cfg_read(12'h480 + 12'(l * 256));
+
+    section("FIFO_FILL writes while lclk stops before the read side is out of its reset: no FIFO error");
+    lclk_gaps(0, 300);
+    wait_cycles(40);
+    for (int l = 0; l < 4; l++) cfg_write_word(12'h481 + 12'(l * 256), 32'(3 + l));
+    for (int l = 0; l < 4; l++) wait (!gap_go[l]);
+    align_lanes();
+    for (int l = 0; l < 4; l++) cfg_read(12'h480 + 12'(l * 256));
+    read_fills(1);
     check_status_clean();
   endtask
 
@@ -2107,6 +2225,10 @@ module drv_tb;
     for (int offset = 0; offset < 40; offset++) cfg_reset_in_transfer(offset);
     cfg_write_word(12'h481 + 12'(3 * 256), 32'd2);
 
+    section("register port reset at its minimum length in each cycle of a lane register write");
+    for (int offset = 0; offset < 28; offset++) cfg_reset_in_lane_write(offset);
+    forget_staging();
+
     section("lclk and core resets in each cycle of the FIFO crossing of a pulse's first word");
     align_lanes();
     for (int offset = 0; offset < 12; offset++) begin
@@ -2173,6 +2295,20 @@ module drv_tb;
     cfg_collect(data, lost);
     if (lost) cfg_write_word(12'h07e, second_value);
     cfg_read(12'h07e);
+    cfg_read(12'h000);
+  endtask
+
+  // a lane access outlasts the crossing of the register port reset, so the core may finish it unacknowledged
+  task automatic cfg_reset_in_lane_write(int offset);
+    bit [31:0] data;
+    bit lost;
+    cfg_issue(1, 12'h701, rng.bits32());
+    wait (cfg_waiting);
+    repeat (offset) @(posedge core_clk);
+    cfg_reset(CFG_RESET_MIN);
+    cfg_collect(data, lost);
+    if (lost) cfg_write_word(12'h701, rng.bits32());
+    cfg_read(12'h701);
     cfg_read(12'h000);
   endtask
 
@@ -2271,6 +2407,8 @@ module drv_tb;
       lane_latency_done[l] = 0;
       lane_base_latency[l] = 0;
       lane_base_known[l] = 0;
+      lane_delay_slack[l] = 0;
+      lclk_gap[l] = 0;
       lane_latency[l] = 0;
       lane_checked[l] = 0;
       lane_nonzero[l] = 0;
