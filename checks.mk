@@ -31,3 +31,23 @@ check-scan-shift-cases: build/drv_lane/5_gpl.odb
 	  if [ $$status -eq 1 ]; then echo "$$case: failed as it must"; \
 	  else echo "$$case: exit $$status, where a chain miss must fail it"; exit 1; fi; \
 	done
+
+.PHONY: check-flat-timing check-flat-timing-cases check-level-targets check-level-targets-cases signoff-checks
+
+# flat timing of the top with its four lanes, from both levels' sign-off runs, in every mode at SS, FF and TT
+check-flat-timing:
+	bash checks/flat_timing.sh
+
+# each bad input must fail its own item where the sign-off runs pass it, in func at SS
+check-flat-timing-cases:
+	bash checks/run_cases.sh flat_timing
+
+# utilization, SLVT share and channels of both levels' final databases
+check-level-targets:
+	bash checks/level_targets.sh
+
+check-level-targets-cases:
+	bash checks/run_cases.sh level_targets
+
+# the project's own checks of the signed-off levels, run after the sign-off command at both levels
+signoff-checks: check-flat-timing check-level-targets check-flat-timing-cases check-level-targets-cases
