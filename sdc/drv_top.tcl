@@ -52,8 +52,10 @@ if {$timing_mode eq "flow"} {
   set_clock_groups -logically_exclusive -group [get_clocks $functional_clocks] -group [get_clocks scan_clk]
 
   # paths from one functional clock through a scan input into another are cut, because a scan input is read only
-  # while scan_en is high, when every register runs on scan_clk; the scan flops exist from the flow's scan stage on
-  set scan_data_pins [get_pins -quiet -hierarchical */SI]
+  # while scan_en is high, when every register runs on scan_clk; a chain changes domain only behind a lockup latch,
+  # so only the scan inputs that the latches drive are named: a list of every scan input made the timer spend tens
+  # of minutes printing this exception once the clock tree was built
+  set scan_data_pins [get_pins -quiet -of_objects [get_nets -quiet scan_lockup_*_q] -filter "direction == input"]
   if {[llength $scan_data_pins]} {
     foreach clock $functional_clocks {
       set_false_path -from [get_clocks $clock] -through $scan_data_pins -to [get_clocks [lsearch -all -inline -not -exact $functional_clocks $clock]]
