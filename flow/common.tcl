@@ -9,7 +9,8 @@ proc fail {message} {
   exit 1
 }
 
-proc read_kit {corner} {
+# one kit corner (read_kit SS), or several, each as a timing corner named by its role (read_kit SS FF)
+proc read_kit {args} {
   global platform kit_lib
   read_lef $platform/lef/asap7_tech_1x_201209.lef
   foreach vt {L R SL} {
@@ -18,16 +19,35 @@ proc read_kit {corner} {
   read_lef $platform/lef/fakeram7_256x32.lef
   read_lef $platform/lef/fakeregfile_64x64.lef
   suppress_message STA 1212
-  foreach vt {LVT RVT SLVT} {
-    foreach lib [glob $kit_lib/asap7sc7p5t_*_${vt}_${corner}_nldm_*.lib] {
-      read_liberty $lib
+  set roles {SS slow FF fast TT typical}
+  if {[llength $args] > 1} {
+    define_corners {*}[lmap corner $args {dict get $roles $corner}]
+  }
+  foreach corner $args {
+    set scope [expr {[llength $args] > 1 ? [list -corner [dict get $roles $corner]] : {}}]
+    # one file a group, the platform's own where a later release stands beside it
+    set libs {}
+    foreach lib [lsort [glob $kit_lib/asap7sc7p5t_*_{LVT,RVT,SLVT}_${corner}_nldm_*.lib]] {
+      set group [regsub {_nldm_.*} [file tail $lib] {}]
+      if {![dict exists $libs $group]} {
+        dict set libs $group $lib
+      }
+    }
+    foreach lib [dict values $libs] {
+      read_liberty {*}$scope $lib
+    }
+    read_liberty {*}$scope $kit_lib/fakeram7_256x32.lib
+    read_liberty {*}$scope $kit_lib/fakeregfile_64x64.lib
+    foreach lib [split [string trim $::env(BLOCK_LIBS)]] {
+      read_liberty {*}$scope [block_lib $lib [dict get $roles $corner]]
     }
   }
-  read_liberty $kit_lib/fakeram7_256x32.lib
-  read_liberty $kit_lib/fakeregfile_64x64.lib
-  foreach lib [split [string trim $::env(BLOCK_LIBS)]] {
-    read_liberty $lib
-  }
+}
+
+# a hardened block's view for one corner (NAME_slow.lib beside NAME.lib), or its only view
+proc block_lib {lib role} {
+  set corner_lib [file rootname $lib]_$role.lib
+  return [expr {[file exists $corner_lib] ? $corner_lib : $lib}]
 }
 
 proc read_constraints {file} {
