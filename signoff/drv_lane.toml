@@ -76,5 +76,21 @@ reason = "core reset from the top, synchronized into lclk so that it clears the 
 
 # the launch flops sit on their own lclk branch beside the fclk generator, away from the mean of the lclk registers
 [[timing.offset]]
-name = ["u_launch.dac_data", "u_launch.dac_valid"]
+name = ["u_launch.dac_data*", "u_launch.dac_valid*"]
 reason = "launch flops on their own lclk branch with the fclk generator, so that the dac window holds at the pins"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches that the scan stitch puts where a chain changes clock domain"
+
+[[allow]]
+what = "constant_output"
+names = ["stat_active[1]"]
+reason = "at TONES = 1 the lane has no tone 1, so its busy bit stays low"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "the scan stitch after global placement chains the flops through their scan inputs and drives scan_out; the RTL declares the scan ports and ties scan_out low"

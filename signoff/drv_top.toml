@@ -82,3 +82,14 @@ from = ["u_core_reset_sync.stage2"]
 to = ["u_lane*.core_rst_n"]
 modes = ["func"]
 reason = "the synchronized core reset enters each lane's synchronizer into lclk (u_core_reset_to_dac), proved at the lane's level"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches that the scan stitch puts where a chain changes clock domain"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "the scan stitch after global placement chains the flops through their scan inputs and drives scan_out; the RTL declares the scan ports and ties scan_out low"
