@@ -21,6 +21,10 @@ bench:
 ci:
 	bash checks/ci.sh
 
+# every level to GDS, the sign-off command at each level and the project's own checks, outside CI
+signoff:
+	bash checks/signoff.sh
+
 clean:
 	rm -rf build/*
 

@@ -1,7 +1,7 @@
 Top clock tree and global route probe
 =====================================
 
-Run top-tree-probe took the top from synthesis through its clock tree and a global route, on the RTL of commit f2ba7a3 (the lane's own reset register) and the lane's views from its placed database, in a scratch build with 4 to 8 threads. The clock tree script was the lane's (flow/cts.tcl) as it then stood, with the top's bounded repair options. Nothing of this run is a committed stage yet: it was run to find what the top needs before its routing stages are written.
+Run top-tree-probe took the top from synthesis through its clock tree and a global route, on the RTL of commit f2ba7a3 (the lane's own reset register) and the lane's views from its placed database, in a scratch build with 4 to 8 threads. The clock tree script was the lane's (flow/cts.tcl) as it then stood, with three changes for the top: its bounded repair options, and neither the DAC window's exception nor the hold mend loop, which belong to the lane (at the top the first stopped with a Tcl error and the second with an empty buffer). Nothing of this run is a committed stage yet: it was run to find what the top needs before its routing stages are written.
 
 Reading the SDC after the tree
 ------------------------------

@@ -1,0 +1,62 @@
+Lane clock tree, routing and first full sign-off
+================================================
+
+Run lane-cts is the clock tree stage (flow/cts.tcl, with flow/fclk_window.tcl and flow/settings/cts.tcl) on the lane's placed database of commit f2ba7a3, on 8 threads. Run lane-signoff-trial routed an earlier output of the same stage, filled it, streamed a GDS and ran the sign-off command in full on it. Its route, fill and GDS were made by scratch scripts (OpenROAD global and detailed route on M2 to M6 at a 0.25 adjustment, filler_placement with the kit's DECAP and FILLER cells, the platform's def2stream.py through KLayout); they are not yet stages of the flow.
+
+Clock tree (run lane-cts)
+-------------------------
+
+SLVT BUFx12f buffers with the clock wires estimated on M5. The SRAM's clock pin comes off the tree before it is built and goes onto the nearest leaf buffer after it. The 65 launch flops and the ``fclk`` generator hang on one BUFx24 of their own beside the ``lclk`` mux (finding R7), and the delay chain between the generator and its port buffer is chosen from every chain of up to three delay cells, each timed at SS and at FF in a session of its own. The flow's report::
+
+    clock      corner      min     mean      max     skew  sinks
+    core_clk   slow      242.6    253.6    285.7     43.1   3027
+    core_clk   fast      146.1    153.8    185.3     39.1   3027
+    scan_clk   slow      268.3    324.4    358.7     90.4   3186
+    lclk       slow      118.8    132.4    138.9     20.1    159
+    lclk       fast       64.8     75.5     79.9     15.1    159
+
+    delay chain {BUFx2_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL}
+    slow setup 2.1 hold 9.7 ps
+    fast setup 7.7 hold 24.9 ps
+
+The window margins are the flow's own, with placement parasitics; ``core_clk`` setup after repair was +5.5 ps (``u_regs.ctl_rdata``) in the same estimate.
+
+Route (run lane-signoff-trial)
+------------------------------
+
+Global route: no overflow. Detailed route: 12,913 violations after the first pass, 2,777, 2,467, 17, 8 and none at the end, in 53 min 16 s on 4 threads with a peak of 16.1 GB (the earlier trial, run lane-route-trial, took 34 min 42 s on 6 threads). 36,294 filler and decap cells. The GDS kept its vias (VIA12 to VIA56 cells present); the SRAM is an empty cell, as the platform allows.
+
+Sign-off (run lane-signoff-trial)
+---------------------------------
+
+``signoff run signoff/drv_lane.toml`` in full took 14 minutes on 6 threads. SIGNOFF FAIL, 17 checks passed: lock, design, placement, grid, size, crossings, lvs, macros, routing, bench, coverage, corners, constrained, sdc, exceptions, drc (36 of 84 windows drawn) and mutants. The failures and their causes:
+
+============ ============================================================================ =====================================================
+Check        The command's line                                                           Cause and fix
+============ ============================================================================ =====================================================
+structure    1 latches not listed under [[allow]]: scan_lockup_1_lclk; 1 constant          the lockup latch and ``stat_active[1]`` (no tone 1 at
+             outputs: stat_active[1]                                                      TONES = 1) are now listed under [[allow]]; passes
+equiv        3 of 105 outputs differ: scan_out[0..2]; 3184 registers differ                scan is now declared under [[inserted]], held off
+                                                                                          with scan_en and test_mode at 0; passes
+rtl          4 of 105 outputs differ from the RTL: scan_out[0..2], stat_active[0];        open: the RTL compare does not take [[inserted]] the
+             1 of 43 macro inputs: u_env_ram.u_macro/ce_in                                same way; stat_active[0] and ce_in to be read
+gatesim      every run, from seed 2 and from all ones: drv_start_queue.sv:86 assertion    the top's RTL queues, simulated around the lane
+             failed                                                                       netlist, assert before the first reset has reached
+                                                                                          them; the assertions need arming after reset
+parasitics   6 of 34,306 loaded nets have no or partial parasitics: scan_in[1],           the scan stitch names the port buffers' nets
+             scan_in[2], scan_in[0]_buffered ...                                          ``scan_in[0]_buffered``, with brackets that are not a
+                                                                                          bus; they need plain names
+power, ir    the parasitics do not fit the layout (net port_buffer_scan_in\[0\] not       the same names
+             found)
+clocks       [[timing.offset]] u_launch.dac_data matches no register                      the names now carry the register suffix's wildcard
+electrical   slew: 128 pins over at SS, worst 0.4137 ns at scan enable pins (at most      the scan enable tree is too weak after routing
+             0.32)
+slack        setup -181.9 ps at SS (u_regs.addr_q to ctl_rdata, 123 of 6,409 endpoints);  the register read path needs repair after routing;
+             DAC output setup -13.4 ps at SS (41 of 100); hold -5.3 ps (core_rst_n to      the window and the reset port's hold need the
+             rst_n); shift hold -42.4 ps (scan_in to SI)                                  tree of run lane-cts and an ECO stage
+record       runs/signoff.csv has no row for drv_lane                                     the run of record writes it with --record
+============ ============================================================================ =====================================================
+
+Figures (report.json): synth_cells 33,258, die 7,764.5 um2, core 7,593.3 um2, cell area 4,466.9 um2, wire 216,480 um, setup slack -0.182 ns, hold slack -0.042 ns.
+
+The run of record (``--record``, into build/signoff/drv_lane) was then made on the same database with the [[allow]], [[inserted]] and offset entries above.
