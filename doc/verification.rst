@@ -364,3 +364,10 @@ cell and SRAM area at placement      62.0%                58.7%
 SLVT share                           23.7%                8.7% (block 19.7%)
 plain channels                                            8.64 um and 8.64 um
 =================================== ===================== =====================
+
+The lane now has one routed layout and a full sign-off run (runs/lane_signoff_trial.rst), but the top has none, so neither script has run on routed data. CI runs the level-target cases on both placed levels' early sign-off databases.
+
+Scan shift on the routed lane
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``SCAN_SHIFT_STAGE=final bash checks/scan_shift.sh drv_lane`` flushed the routed lane of run lane-signoff-trial: 3 chains, 3,184 scan flops and 1 lockup latch, 2,188 shift cycles with no error, and ``scan_out`` low in every idle sample, in 224 s of simulation. The top's chains were not flushed on any database of this run.

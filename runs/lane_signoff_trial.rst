@@ -59,4 +59,7 @@ record       runs/signoff.csv has no row for drv_lane                           
 
 Figures (report.json): synth_cells 33,258, die 7,764.5 um2, core 7,593.3 um2, cell area 4,466.9 um2, wire 216,480 um, setup slack -0.182 ns, hold slack -0.042 ns.
 
-The run of record (``--record``, into build/signoff/drv_lane) was then made on the same database with the [[allow]], [[inserted]] and offset entries above.
+Run of record (run lane-signoff-record)
+---------------------------------------
+
+``signoff run signoff/drv_lane.toml -j 8 --record --out build/signoff/drv_lane`` on the same database, with the [[allow]], [[inserted]] and offset entries above, took 13 minutes. SIGNOFF FAIL, 19 checks passed (structure and equiv now among them); failed: gatesim, rtl, power, ir, parasitics, slack, clocks and electrical, each listed in signoff/pending with its figure and cause. Against the trial, the RTL compare now differs in 60 of 3,159 registers, all in the tone engine's phasor and magnitude pipeline, and the clocks check, which now finds the launch registers, fails on their clock slew at TT (78.1 ps against 60 ps at 36 of 3,185 clock pins). The run wrote its figures to runs/signoff.csv, which the command generates and the project commits.

@@ -16,6 +16,7 @@ top-repair                (note)    drv_top   detailed place -286.9 core   -48,1
 lane-route-trial          (note)    drv_lane  detailed route n/a          n/a            n/a    0           0     7,593 region
 lane-cts                  (note)    drv_lane  clock tree     +5.5 core    n/a            n/a    n/a         n/a   7,593 region
 lane-signoff-trial        (note)    drv_lane  sign-off       -181.9       -6,097 SS      -42.4  0           0     7,593 region
+lane-signoff-record       (note)    drv_lane  sign-off       -181.9       -6,097 SS      -42.4  0           0     7,593 region
 top-tree-probe            f2ba7a3   drv_top   global route   -281.3 core   -262,802 all   -380.5 247,176     n/a   12,454 region
 top-tree-repair           f2ba7a3   drv_top   clock tree     -314.8 core   -102,691 all   -360.0 n/a         n/a   12,454 region
 ========================= ========= ========= ============== ============ ============== ====== =========== ===== ============
@@ -28,7 +29,7 @@ Run top-repair is the commit that follows b02d460 in the flow settings, which tu
 
 Run lane-route-trial routed the lane's clock tree database as the clock tree stage wrote it in an early version (flow/cts.tcl before it was committed), with a scratch script: global route on M2 to M6 at a 0.25 adjustment gave no overflow (M3 at 64% of its tracks, 270,822 um of wire), and detailed route ended with no violation after 34 min 42 s on 6 threads, with a peak of 22.3 GB. Its timing was not read: it shows that the lane routes at this utilization, and how long it takes.
 
-Runs lane-cts and lane-signoff-trial are on the lane RTL of commit f2ba7a3 with earlier states of the clock tree script that commit 46b9307 holds, lane-signoff-trial with the earlier of the two; lane-cts's slack is the flow's estimate with placement parasitics, lane-signoff-trial's is the sign-off command's on extracted parasitics, in func mode at SS, with hold from shift mode (lane_signoff_trial.rst).
+Runs lane-cts and lane-signoff-trial are on the lane RTL of commit f2ba7a3 with earlier states of the clock tree script that commit 46b9307 holds, lane-signoff-trial and lane-signoff-record (the same database, run of record) with the earlier of the two; lane-cts's slack is the flow's estimate with placement parasitics, lane-signoff-trial's is the sign-off command's on extracted parasitics, in func mode at SS, with hold from shift mode (lane_signoff_trial.rst).
 
 Run top-tree-probe's slack is after the tree and before any repair, with placement parasitics; its overflow is that of a two-iteration global route probe. Run top-tree-repair is the same tree after setup and hold repair; its worst hold (-360.0 ps) is scan_clk at a lane's scan_en pin, in the flow constraints, where scan_en is left free (top_tree_probe.rst).
 
