@@ -29,33 +29,18 @@ Global route: no overflow. Detailed route: 12,913 violations after the first pas
 Sign-off (run lane-signoff-trial)
 ---------------------------------
 
-``signoff run signoff/drv_lane.toml`` in full took 14 minutes on 6 threads. SIGNOFF FAIL, 17 checks passed: lock, design, placement, grid, size, crossings, lvs, macros, routing, bench, coverage, corners, constrained, sdc, exceptions, drc (36 of 84 windows drawn) and mutants. The failures and their causes:
+``signoff run signoff/drv_lane.toml`` in full took 14 minutes on 6 threads. SIGNOFF FAIL, 17 checks passed: lock, design, placement, grid, size, crossings, lvs, macros, routing, bench, coverage, corners, constrained, sdc, exceptions, drc (36 of 84 windows drawn) and mutants. The failures, with the command's own lines, and their causes:
 
-============ ============================================================================ =====================================================
-Check        The command's line                                                           Cause and fix
-============ ============================================================================ =====================================================
-structure    1 latches not listed under [[allow]]: scan_lockup_1_lclk; 1 constant          the lockup latch and ``stat_active[1]`` (no tone 1 at
-             outputs: stat_active[1]                                                      TONES = 1) are now listed under [[allow]]; passes
-equiv        3 of 105 outputs differ: scan_out[0..2]; 3184 registers differ                scan is now declared under [[inserted]], held off
-                                                                                          with scan_en and test_mode at 0; passes
-rtl          4 of 105 outputs differ from the RTL: scan_out[0..2], stat_active[0];        open: the RTL compare does not take [[inserted]] the
-             1 of 43 macro inputs: u_env_ram.u_macro/ce_in                                same way; stat_active[0] and ce_in to be read
-gatesim      every run, from seed 2 and from all ones: drv_start_queue.sv:86 assertion    the top's RTL queues, simulated around the lane
-             failed                                                                       netlist, assert before the first reset has reached
-                                                                                          them; the assertions need arming after reset
-parasitics   6 of 34,306 loaded nets have no or partial parasitics: scan_in[1],           the scan stitch names the port buffers' nets
-             scan_in[2], scan_in[0]_buffered ...                                          ``scan_in[0]_buffered``, with brackets that are not a
-                                                                                          bus; they need plain names
-power, ir    the parasitics do not fit the layout (net port_buffer_scan_in\[0\] not       the same names
-             found)
-clocks       [[timing.offset]] u_launch.dac_data matches no register                      the names now carry the register suffix's wildcard
-electrical   slew: 128 pins over at SS, worst 0.4137 ns at scan enable pins (at most      the scan enable tree is too weak after routing
-             0.32)
-slack        setup -181.9 ps at SS (u_regs.addr_q to ctl_rdata, 123 of 6,409 endpoints);  the register read path needs repair after routing;
-             DAC output setup -13.4 ps at SS (41 of 100); hold -5.3 ps (core_rst_n to      the window and the reset port's hold need the
-             rst_n); shift hold -42.4 ps (scan_in to SI)                                  tree of run lane-cts and an ECO stage
-record       runs/signoff.csv has no row for drv_lane                                     the run of record writes it with --record
-============ ============================================================================ =====================================================
+- structure: "1 latches not listed under [[allow]] what = "latch": scan_lockup_1_lclk" and "1 constant outputs ...: stat_active[1]". The lockup latch and ``stat_active[1]`` (no tone 1 at TONES = 1) are now listed under [[allow]]; the check passes.
+- equiv: "3 of 105 outputs differ from the synthesised netlist: scan_out[0], scan_out[1], scan_out[2]" and 3,184 registers. Scan is now declared under [[inserted]], compared with ``scan_en`` and ``test_mode`` at 0; the check passes.
+- rtl: 4 of 105 outputs differ from the RTL (``scan_out``, ``stat_active[0]``) and 1 of 43 macro inputs (``u_env_ram.u_macro/ce_in``). Open.
+- gatesim: every run, from seed 2 and from all ones, stops on "drv_start_queue.sv:86: Assertion failed". The top's RTL queues, simulated around the lane netlist, assert before the first reset has reached them; the assertions need arming after a reset.
+- parasitics: "6 of 34306 loaded nets have no or partial parasitics (unrouted or open?): scan_in[1], scan_in[2], scan_in[0]_buffered ...". The scan stitch names the port buffers' nets ``scan_in[0]_buffered``, with brackets that are not a bus; they need plain names.
+- power and ir: "the parasitics do not fit the layout (net port_buffer_scan_in\[0\] not found)", the same names.
+- clocks: "[[timing.offset]] u_launch.dac_data matches no register". The names now carry a wildcard for the register suffix.
+- electrical: slew 128 pins over at SS, worst 0.4137 ns at scan enable pins (at most 0.32). The scan enable tree was not repaired after routing.
+- slack: setup -181.9 ps at SS (``u_regs.addr_q`` to ``ctl_rdata``, 123 of 6,409 endpoints), DAC output setup -13.4 ps at SS (41 of 100), hold -5.3 ps (``core_rst_n`` to ``rst_n``), shift hold -42.4 ps (``scan_in`` to SI). No repair ran after routing, and the tree was an early one; the later tree of run lane-cts and an ECO stage are next.
+- record: "runs/signoff.csv has no row for drv_lane"; the run of record writes it with --record.
 
 Figures (report.json): synth_cells 33,258, die 7,764.5 um2, core 7,593.3 um2, cell area 4,466.9 um2, wire 216,480 um, setup slack -0.182 ns, hold slack -0.042 ns.
 

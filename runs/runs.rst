@@ -17,8 +17,8 @@ lane-route-trial          (note)    drv_lane  detailed route n/a          n/a   
 lane-cts                  (note)    drv_lane  clock tree     +5.5 core    n/a            n/a    n/a         n/a   7,593 region
 lane-signoff-trial        (note)    drv_lane  sign-off       -181.9       -6,097 SS      -42.4  0           0     7,593 region
 lane-signoff-record       (note)    drv_lane  sign-off       -181.9       -6,097 SS      -42.4  0           0     7,593 region
-top-tree-probe            f2ba7a3   drv_top   global route   -281.3 core   -262,802 all   -380.5 247,176     n/a   12,454 region
-top-tree-repair           f2ba7a3   drv_top   clock tree     -314.8 core   -102,691 all   -360.0 n/a         n/a   12,454 region
+top-tree-probe            f2ba7a3   drv_top   global route   -281.3 core  -262,802 all   -380.5 247,176     n/a   12,454 region
+top-tree-repair           f2ba7a3   drv_top   clock tree     -314.8 core  -102,691 all   -360.0 n/a         n/a   12,454 region
 ========================= ========= ========= ============== ============ ============== ====== =========== ===== ============
 
 The two sizing runs were made on the lane RTL as it stood just before commit 8d7343f, which committed it with the TONES default that they decided. Their only difference is the TONES value.

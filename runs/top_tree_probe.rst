@@ -15,7 +15,7 @@ The first two tree runs never reached timing repair. Each was stopped 20 to 23 m
 The top's flow constraints cut the functional paths through a scan input into another clock with one exception per clock, ``-through`` every scan flop's SI pin (7,797 scan flops). A chain changes domain only behind a lockup latch, so the exception now names only the scan inputs that the latches drive (commit dad94f7). With that SDC the same database read its constraints in 16 s and was timed in 28 s.
 
 Figures after the tree, before repair (SS, propagated clocks, placement parasitics)
----------------------------------------------------------------------------------
+-----------------------------------------------------------------------------------
 
 =================================== ==============================================================
 Group                               Worst slack
