@@ -2,6 +2,8 @@ module drv_carrier_phase (
   input  logic        clk,
   input  logic        rst_n,
   input  logic [39:0] block_time,
+  input  logic [39:0] time_lead,
+  input  logic [39:0] time_after,
   input  logic        start_valid,
   input  logic [2:0]  start_queue,
   input  logic [2:0]  start_entry,
@@ -16,20 +18,27 @@ module drv_carrier_phase (
   output logic [23:0] write_frequency,
   output logic [2:0]  write_entry,
   output logic        write_late,
+  output logic        write_due,
   output logic        busy
 );
-
-  // the earliest release is five cycles after stage s
-  localparam logic [39:0] RELEASE_LEAD = 40'd5;
 
   logic        s_valid;
   logic [2:0]  s_queue;
   logic [2:0]  s_entry;
   logic [39:0] s_time;
-  logic [39:0] s_lead;
+  logic [20:0] m_lead_low;
+  logic [19:0] m_lead_high;
+  logic [19:0] m_lead_high_borrowed;
+  logic        s_borrow;
+  logic        s_low_small;
+  logic        s_high_sign;
+  logic        s_high_zero;
+  logic        s_high_borrowed_sign;
+  logic        s_high_borrowed_zero;
   logic        s_late;
   logic [39:0] s_base;
   logic        s_forward;
+  logic        s_forward_l1;
 
   logic        l0_valid;
   logic [2:0]  l0_queue;
@@ -40,6 +49,7 @@ module drv_carrier_phase (
   logic        l0_use_last;
   logic        l0_behind;
   logic [39:0] l0_release;
+  logic [39:0] l0_last_next;
 
   logic [39:0] last_release [8];
   logic [2:0]  pending [8];
@@ -53,7 +63,6 @@ module drv_carrier_phase (
   logic [22:0] level1 [16];
   logic [22:0] level2 [11];
   logic [22:0] level3 [8];
-  logic [22:0] level4 [6];
 
   logic        l2_valid;
   logic [2:0]  l2_queue;
@@ -61,12 +70,12 @@ module drv_carrier_phase (
   logic [39:0] l2_release;
   logic        l2_late;
   logic [23:0] l2_frequency;
-  logic [22:0] l2_rows [6];
-  logic [23:0] phase_rows [7];
-  logic [23:0] level5 [5];
-  logic [23:0] level6 [4];
-  logic [23:0] level7 [3];
-  logic [23:0] level8 [2];
+  logic [22:0] l2_rows [8];
+  logic [23:0] phase_rows [9];
+  logic [23:0] level4 [6];
+  logic [23:0] level5 [4];
+  logic [23:0] level6 [3];
+  logic [23:0] level7 [2];
 
   logic        l3_valid;
   logic [2:0]  l3_queue;
@@ -76,6 +85,7 @@ module drv_carrier_phase (
   logic [23:0] l3_frequency;
   logic [23:0] l3_sum;
   logic [23:0] l3_carry;
+  logic        l3_due;
 
   // modular time order: a is earlier than b when bit 39 of a - b is set
   function automatic logic earlier(logic [39:0] a, logic [39:0] b);
@@ -104,13 +114,29 @@ module drv_carrier_phase (
     s_queue <= start_queue;
     s_entry <= start_entry;
     s_time <= start_time;
-    s_lead <= start_time - block_time;
   end
 
-  // the time at stage m was one less than at stage s
-  assign s_late = earlier(s_lead, RELEASE_LEAD + 40'd1);
-  assign s_base = s_late ? block_time + RELEASE_LEAD : s_time;
+  // the earliest release is five cycles after stage s, which is time_lead there. a start is late when its
+  // lead at stage m, a cycle before, is under six. bit 39 of lead - 6 is taken without a carry chain from
+  // the lead's halves, which are worked out for either borrow and registered as the few flags it needs.
+  assign m_lead_low = {1'b0, start_time[19:0]} - {1'b0, block_time[19:0]};
+  assign m_lead_high = start_time[39:20] - block_time[39:20];
+  assign m_lead_high_borrowed = start_time[39:20] + ~block_time[39:20];
+
+  always_ff @(posedge clk) begin
+    s_borrow <= m_lead_low[20];
+    s_low_small <= (m_lead_low[19:3] == 17'd0) & (m_lead_low[2:0] < 3'd6);
+    s_high_sign <= m_lead_high[19];
+    s_high_zero <= m_lead_high[18:0] == 19'd0;
+    s_high_borrowed_sign <= m_lead_high_borrowed[19];
+    s_high_borrowed_zero <= m_lead_high_borrowed[18:0] == 19'd0;
+  end
+
+  assign s_late = s_borrow ? s_high_borrowed_sign ^ (s_high_borrowed_zero & s_low_small)
+                           : s_high_sign ^ (s_high_zero & s_low_small);
+  assign s_base = s_late ? time_lead : s_time;
   assign s_forward = l0_valid & (l0_queue == s_queue);
+  assign s_forward_l1 = l1_valid & (l1_queue == s_queue);
 
   // stage l0: one cycle after the previous start of the same queue
   always_ff @(posedge clk) begin
@@ -126,16 +152,27 @@ module drv_carrier_phase (
     l0_entry <= s_entry;
     l0_base <= s_base;
     l0_late <= s_late;
-    l0_last <= s_forward ? l0_release : last_release[s_queue];
     l0_use_last <= s_forward | (pending[s_queue] != 3'd0);
   end
 
-  // l0_base + ~l0_last is l0_base - (l0_last + 1)
-  assign l0_behind = l0_use_last & 1'((l0_base + ~l0_last) >> 39);
-  assign l0_release = l0_behind ? l0_last + 40'd1 : l0_base;
+  // the last release of each queue is kept from stage l1, and the two starts ahead are forwarded
+  always_ff @(posedge clk) begin
+    if (s_forward) begin
+      l0_last <= l0_release;
+    end else if (s_forward_l1) begin
+      l0_last <= l1_release;
+    end else begin
+      l0_last <= last_release[s_queue];
+    end
+  end
+
+  // the next free release of the queue, with no carry through all 40 bits
+  assign l0_last_next = {l0_last[39:20] + {19'd0, &l0_last[19:0]}, l0_last[19:0] + 20'd1};
+  assign l0_behind = l0_use_last & !earlier(l0_last, l0_base);
+  assign l0_release = l0_behind ? l0_last_next : l0_base;
 
   always_ff @(posedge clk) begin
-    if (l0_valid) last_release[l0_queue] <= l0_release;
+    if (l1_valid) last_release[l1_queue] <= l1_release;
   end
 
   // starts between stage l0 and their release, so that a stale last release is never used
@@ -187,13 +224,6 @@ module drv_carrier_phase (
     end
     level3[6] = level2[9];
     level3[7] = level2[10];
-
-    for (int k = 0; k < 2; k++) begin
-      level4[2*k] = level3[3*k] ^ level3[3*k+1] ^ level3[3*k+2];
-      level4[2*k+1] = carry23(level3[3*k], level3[3*k+1], level3[3*k+2]);
-    end
-    level4[4] = level3[6];
-    level4[5] = level3[7];
   end
 
   // stage l2: twice the product plus the frame phase, to two rows
@@ -211,30 +241,29 @@ module drv_carrier_phase (
     l2_release <= l1_release;
     l2_late <= l1_late;
     l2_frequency <= frequency;
-    for (int r = 0; r < 6; r++) l2_rows[r] <= level4[r];
+    for (int r = 0; r < 8; r++) l2_rows[r] <= level3[r];
   end
 
   always_comb begin
-    for (int r = 0; r < 6; r++) phase_rows[r] = {l2_rows[r], 1'b0};
-    phase_rows[6] = frame_phase;
+    for (int r = 0; r < 8; r++) phase_rows[r] = {l2_rows[r], 1'b0};
+    phase_rows[8] = frame_phase;
+
+    for (int k = 0; k < 3; k++) begin
+      level4[2*k] = phase_rows[3*k] ^ phase_rows[3*k+1] ^ phase_rows[3*k+2];
+      level4[2*k+1] = carry24(phase_rows[3*k], phase_rows[3*k+1], phase_rows[3*k+2]);
+    end
 
     for (int k = 0; k < 2; k++) begin
-      level5[2*k] = phase_rows[3*k] ^ phase_rows[3*k+1] ^ phase_rows[3*k+2];
-      level5[2*k+1] = carry24(phase_rows[3*k], phase_rows[3*k+1], phase_rows[3*k+2]);
+      level5[2*k] = level4[3*k] ^ level4[3*k+1] ^ level4[3*k+2];
+      level5[2*k+1] = carry24(level4[3*k], level4[3*k+1], level4[3*k+2]);
     end
-    level5[4] = phase_rows[6];
 
     level6[0] = level5[0] ^ level5[1] ^ level5[2];
     level6[1] = carry24(level5[0], level5[1], level5[2]);
     level6[2] = level5[3];
-    level6[3] = level5[4];
 
     level7[0] = level6[0] ^ level6[1] ^ level6[2];
     level7[1] = carry24(level6[0], level6[1], level6[2]);
-    level7[2] = level6[3];
-
-    level8[0] = level7[0] ^ level7[1] ^ level7[2];
-    level8[1] = carry24(level7[0], level7[1], level7[2]);
   end
 
   // stage l3: final add, written into the queue
@@ -252,8 +281,14 @@ module drv_carrier_phase (
     l3_release <= l2_release;
     l3_late <= l2_late;
     l3_frequency <= l2_frequency;
-    l3_sum <= level8[0];
-    l3_carry <= level8[1];
+    l3_sum <= level7[0];
+    l3_carry <= level7[1];
+  end
+
+  // a start is written no earlier than its release time, so it is due at once only when that time is the next
+  // block time. the check is made a cycle ahead, against the time after next.
+  always_ff @(posedge clk) begin
+    l3_due <= l2_release == time_after;
   end
 
   assign write_valid = l3_valid;
@@ -263,7 +298,15 @@ module drv_carrier_phase (
   assign write_frequency = l3_frequency;
   assign write_entry = l3_entry;
   assign write_late = l3_late;
+  assign write_due = l3_due;
 
-  assign busy = s_valid | l0_valid | l1_valid | l2_valid | l3_valid;
+  // busy in a register, from the valid bits that each stage takes next
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+    end else begin
+      busy <= start_valid | s_valid | l0_valid | l1_valid | l2_valid;
+    end
+  end
 
 endmodule

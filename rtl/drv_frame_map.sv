@@ -2,6 +2,7 @@ module drv_frame_map (
   input  logic       clk,
   input  logic       rst_n,
   input  logic       write,
+  input  logic       read,
   input  logic [5:0] index,
   input  logic [7:0] write_data,
   output logic [7:0] read_data,
@@ -23,7 +24,10 @@ module drv_frame_map (
     end
   end
 
-  assign read_data = entry[index];
+  // register reads are taken into a register beside the table
+  always_ff @(posedge clk) begin
+    if (read) read_data <= entry[index];
+  end
 
   // compare in the decode stage
   always_ff @(posedge clk) begin

@@ -151,13 +151,13 @@ module drv_frame_store (
     u1_phase_ram <= !u0_hit_u1 & !u0_hit_u2 & !u0_set;
   end
 
-  assign u1_base_phase = ({24{u1_phase_u2}} & u2_word[23:0])
-                       | ({24{u1_phase_u3}} & u3_word[23:0])
-                       | ({24{u1_phase_ram}} & update_read_data[23:0]);
+  // the read data is added on its own, and the bypassed words beside it, so the late read data meets no mux
+  // ahead of its adder
+  assign u1_base_phase = ({24{u1_phase_u2}} & u2_word[23:0]) | ({24{u1_phase_u3}} & u3_word[23:0]);
   assign u1_base_time = ({40{u1_time_u2}} & u2_word[63:24])
                       | ({40{u1_time_u3}} & u3_word[63:24])
                       | ({40{u1_time_ram}} & update_read_data[63:24]);
-  assign u1_result_phase = u1_base_phase + u1_addend;
+  assign u1_result_phase = u1_phase_ram ? update_read_data[23:0] + u1_addend : u1_base_phase + u1_addend;
   assign u1_result_time = u1_add ? u1_time : u1_base_time;
 
   // update stage 2: write both copies
@@ -247,7 +247,7 @@ module drv_frame_store (
   // lookup stage 0: read issue, valid bit and bypass selection
   assign l0_hit_u2 = u1_write & (u1_frame == l0_frame);
   assign l0_hit_u3 = u2_write & (u2_frame == l0_frame);
-  assign lookup_frame = l0_frame;
+  assign lookup_frame = s_frame;
 
   always_ff @(posedge clk) begin
     l1_time <= l0_time;
@@ -269,8 +269,15 @@ module drv_frame_store (
     l2_frame_time <= l1_word[63:24];
   end
 
-  // lookup stage 2: a start older than its frame's update
-  assign stale_event = l2_valid & l2_frame_valid & earlier(l2_time, l2_frame_time);
+  // lookup stage 2: a start older than its frame's update, registered here because the status register lies
+  // far away
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stale_event <= 1'b0;
+    end else begin
+      stale_event <= l2_valid & l2_frame_valid & earlier(l2_time, l2_frame_time);
+    end
+  end
   assign lookup_phase = l2_phase;
 
   // valid bits, aged at every tick
@@ -291,6 +298,13 @@ module drv_frame_store (
     end
   end
 
-  assign busy = u0_valid | u1_valid | u2_valid | s_valid | l0_valid | l1_valid | l2_valid;
+  // busy in a register, from the valid bits that each stage takes next
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+    end else begin
+      busy <= op_valid | u0_valid | u1_valid | start_valid | s_valid | l0_valid | l1_valid;
+    end
+  end
 
 endmodule

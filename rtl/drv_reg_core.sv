@@ -20,6 +20,7 @@ module drv_reg_core #(
   input  logic [3:0]       late_event,
   input  logic [3:0]       lane_error,
   output logic [5:0]       table_index,
+  output logic             table_read,
   output logic             map_write,
   output logic [7:0]       map_write_data,
   input  logic [7:0]       map_read_data,
@@ -43,7 +44,9 @@ module drv_reg_core #(
 
   typedef enum logic [2:0] {
     IDLE,
+    DECODE,
     EXECUTE,
+    LOCAL_WAIT,
     LANE_WAIT,
     FRAME_WAIT,
     ACKNOWLEDGED
@@ -67,6 +70,7 @@ module drv_reg_core #(
   logic        execute;
   logic        local_write;
   logic [31:0] local_value;
+  logic [31:0] local_read;
   logic        finish;
   logic [31:0] finish_value;
 
@@ -93,19 +97,23 @@ module drv_reg_core #(
     .sync_out(request_sync)
   );
 
-  // address decode
-  assign local_access = access_addr[11:10] == 2'b00;
-  assign access_lane = access_addr[11] ? access_addr[10:9] : access_addr[9:8];
-  assign lane_address = access_addr[11] ? {1'b1, access_addr[8:0]} : {2'b00, access_addr[7:0]};
-  assign register_access = local_access & (access_addr[9:4] == 6'd0);
+  // address decode, registered in the cycle between the request and its execution
+  always_ff @(posedge clk) begin
+    local_access <= access_addr[11:10] == 2'b00;
+    access_lane <= access_addr[11] ? access_addr[10:9] : access_addr[9:8];
+    lane_address <= access_addr[11] ? {1'b1, access_addr[8:0]} : {2'b00, access_addr[7:0]};
+    register_access <= access_addr[11:4] == 8'd0;
+    map_access <= access_addr[11:6] == 6'b000001;
+    freq_access <= access_addr[11:6] == 6'b000010;
+    frame_access <= access_addr[11:6] == 6'b000011;
+  end
+
   assign register_offset = access_addr[3:0];
-  assign map_access = local_access & (access_addr[9:6] == 4'b0001);
-  assign freq_access = local_access & (access_addr[9:6] == 4'b0010);
-  assign frame_access = local_access & (access_addr[9:6] == 4'b0011);
 
   assign execute = state == EXECUTE;
   assign local_write = execute & access_write & local_access;
   assign table_index = access_addr[5:0];
+  assign table_read = execute & (map_access | freq_access);
   assign map_write = local_write & map_access;
   assign map_write_data = access_wdata[7:0];
   assign freq_write = local_write & freq_access;
@@ -127,10 +135,6 @@ module drv_reg_core #(
         4'h9: local_value = {24'd0, time_high};
         default: local_value = 32'd0;
       endcase
-    end else if (map_access) begin
-      local_value = {24'd0, map_read_data};
-    end else if (freq_access) begin
-      local_value = {8'd0, freq_read_data};
     end
   end
 
@@ -138,9 +142,17 @@ module drv_reg_core #(
     finish = 1'b0;
     finish_value = 32'd0;
     case (state)
-      EXECUTE: begin
-        finish = local_access & !frame_access;
-        finish_value = access_write ? 32'd0 : local_value;
+      LOCAL_WAIT: begin
+        finish = 1'b1;
+        if (access_write) begin
+          finish_value = 32'd0;
+        end else if (map_access) begin
+          finish_value = {24'd0, map_read_data};
+        end else if (freq_access) begin
+          finish_value = {8'd0, freq_read_data};
+        end else begin
+          finish_value = local_read;
+        end
       end
       LANE_WAIT: begin
         finish = lane_done[access_lane];
@@ -169,13 +181,17 @@ module drv_reg_core #(
       case (state)
         IDLE: begin
           if (request_sync && core_ready && cfg_rst_n) begin
-            state <= EXECUTE;
+            state <= DECODE;
             cancelled <= 1'b0;
           end
+        end
+        DECODE: begin
+          state <= EXECUTE;
         end
         EXECUTE: begin
           if (!local_access) state <= LANE_WAIT;
           else if (frame_access) state <= FRAME_WAIT;
+          else state <= LOCAL_WAIT;
         end
         ACKNOWLEDGED: begin
           if (!request_sync) begin
@@ -195,6 +211,12 @@ module drv_reg_core #(
         if (state != IDLE) cancelled <= 1'b1;
       end
     end
+  end
+
+  // a local read is taken in the cycle of the access, the tables' into registers of their own, and returned
+  // in the next cycle, because the tables' read multiplexers leave no time for the acknowledge logic
+  always_ff @(posedge clk) begin
+    if (execute) local_read <= local_value;
   end
 
   // read data is held through a core reset, because the register port may still take an acknowledge sent before it

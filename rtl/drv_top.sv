@@ -53,10 +53,13 @@ module drv_top (
 
   logic [39:0]  block_time;
   logic [39:0]  time_next;
-  logic [39:0]  cycle_count;
+  logic [39:0]  time_after;
+  logic [39:0]  time_lead;
   logic         tick;
   logic         time_set;
-  logic [39:0]  time_set_offset;
+  logic         time_load;
+  logic [39:0]  time_set_value;
+  logic         time_set_carry;
 
   logic         clear_done;
   logic         frame_busy;
@@ -95,9 +98,10 @@ module drv_top (
   logic [23:0]  write_frequency;
   logic [2:0]   write_entry;
   logic         write_late;
+  logic         write_due;
 
-  logic [7:0]        queue_due;
-  logic [7:0][2:0]   queue_lag;
+  logic [7:0]        queue_due_next;
+  logic [7:0][2:0]   queue_lag_next;
   logic [7:0][23:0]  queue_phase;
   logic [7:0][23:0]  queue_frequency;
   logic [7:0][2:0]   queue_entry;
@@ -119,6 +123,7 @@ module drv_top (
   logic [31:0]       core_read_data;
   logic              core_ready;
   logic [5:0]        table_index;
+  logic              table_read;
   logic              map_write;
   logic [7:0]        map_write_data;
   logic [7:0]        map_read_data;
@@ -187,15 +192,17 @@ module drv_top (
 
   // timer
   drv_timer u_timer (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .start      (cmd_ready),
-    .set        (time_set),
-    .set_offset (time_set_offset),
-    .block_time (block_time),
-    .time_next  (time_next),
-    .cycle_count(cycle_count),
-    .tick       (tick)
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .start     (cmd_ready),
+    .set       (time_load),
+    .set_value (time_set_value),
+    .set_carry (time_set_carry),
+    .block_time(block_time),
+    .time_next (time_next),
+    .time_after(time_after),
+    .time_lead (time_lead),
+    .tick      (tick)
   );
 
   // command intake
@@ -204,16 +211,18 @@ module drv_top (
   drv_intake u_intake (
     .clk            (clk),
     .rst_n          (rst_n),
+    .core_rst_n     (core_rst_n),
     .cmd_valid      (cmd_valid),
     .cmd_data       (cmd_data),
     .cmd_ready      (cmd_ready),
     .clear_done     (clear_done),
-    .cycle_count    (cycle_count),
     .tick           (tick),
     .queue_release  (queue_release),
     .downstream_busy(downstream_busy),
     .time_set       (time_set),
-    .time_set_offset(time_set_offset),
+    .time_load      (time_load),
+    .time_set_value (time_set_value),
+    .time_set_carry (time_set_carry),
     .frame_request  (frame_request),
     .frame_write    (frame_write),
     .frame_index    (table_index),
@@ -241,6 +250,7 @@ module drv_top (
     .clk       (clk),
     .rst_n     (rst_n),
     .write     (map_write),
+    .read      (table_read),
     .index     (table_index),
     .write_data(map_write_data),
     .read_data (map_read_data),
@@ -277,6 +287,7 @@ module drv_top (
     .clk             (clk),
     .rst_n           (rst_n),
     .write           (freq_write),
+    .read            (table_read),
     .index           (table_index),
     .write_data      (freq_write_data),
     .read_data       (freq_read_data),
@@ -288,6 +299,8 @@ module drv_top (
     .clk            (clk),
     .rst_n          (rst_n),
     .block_time     (block_time),
+    .time_lead      (time_lead),
+    .time_after     (time_after),
     .start_valid    (start_valid),
     .start_queue    (start_queue),
     .start_entry    (start_entry),
@@ -302,28 +315,43 @@ module drv_top (
     .write_frequency(write_frequency),
     .write_entry    (write_entry),
     .write_late     (write_late),
+    .write_due      (write_due),
     .busy           (carrier_busy)
   );
 
   // start queues, numbered 2 * lane + tone
   for (genvar q = 0; q < 8; q++) begin : gen_queue
-    drv_start_queue u_start_queue (
-      .clk            (clk),
-      .rst_n          (rst_n),
-      .time_next      (time_next),
-      .write          (write_valid && write_queue == 3'(q)),
-      .write_time     (write_time),
-      .write_phase    (write_phase),
-      .write_frequency(write_frequency),
-      .write_entry    (write_entry),
-      .write_late     (write_late),
-      .head_release   (queue_release[q]),
-      .due            (queue_due[q]),
-      .lag            (queue_lag[q]),
-      .head_phase     (queue_phase[q]),
-      .head_frequency (queue_frequency[q]),
-      .head_entry     (queue_entry[q]),
-      .head_late      (queue_late[q])
+    logic priority_due_next;
+
+    // tone 0 of a lane goes first
+    if (q % 2 == 1) begin : gen_second
+      assign priority_due_next = queue_due_next[q-1];
+    end else begin : gen_first
+      assign priority_due_next = 1'b0;
+    end
+
+    drv_start_queue #(
+      .WAITS(q % 2 == 1)
+    ) u_start_queue (
+      .clk              (clk),
+      .rst_n            (rst_n),
+      .core_rst_n       (core_rst_n),
+      .time_next        (time_next),
+      .time_after       (time_after),
+      .write            (write_valid && write_queue == 3'(q)),
+      .write_time       (write_time),
+      .write_phase      (write_phase),
+      .write_frequency  (write_frequency),
+      .write_entry      (write_entry),
+      .write_late       (write_late),
+      .write_due        (write_due),
+      .priority_due_next(priority_due_next),
+      .due_next         (queue_due_next[q]),
+      .lag_next         (queue_lag_next[q]),
+      .release_phase    (queue_phase[q]),
+      .head_frequency   (queue_frequency[q]),
+      .head_entry       (queue_entry[q]),
+      .head_late        (queue_late[q])
     );
   end
 
@@ -332,13 +360,14 @@ module drv_top (
     drv_dispatch u_dispatch (
       .clk           (clk),
       .rst_n         (rst_n),
-      .due           (queue_due[2*l+1:2*l]),
-      .lag           (queue_lag[2*l+1:2*l]),
-      .head_phase    (queue_phase[2*l+1:2*l]),
+      .core_rst_n    (core_rst_n),
+      .due_next      (queue_due_next[2*l+1:2*l]),
+      .lag_next      (queue_lag_next[2*l+1:2*l]),
+      .release_phase (queue_phase[2*l+1:2*l]),
       .head_frequency(queue_frequency[2*l+1:2*l]),
       .head_entry    (queue_entry[2*l+1:2*l]),
       .head_late     (queue_late[2*l+1:2*l]),
-      .head_release  (queue_release[2*l+1:2*l]),
+      .released      (queue_release[2*l+1:2*l]),
       .st_valid      (st_valid[l]),
       .st_tone       (st_tone[l]),
       .st_entry      (st_entry[l]),
@@ -389,6 +418,7 @@ module drv_top (
     .late_event     (late_event),
     .lane_error     (stat_error),
     .table_index    (table_index),
+    .table_read     (table_read),
     .map_write      (map_write),
     .map_write_data (map_write_data),
     .map_read_data  (map_read_data),
