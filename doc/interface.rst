@@ -134,7 +134,7 @@ Time base
 
 The block time advances by one in every core cycle, modulo 2^40. After a core reset it is 0 in the first cycle in which ``cmd_ready`` is high.
 
-A timer-set word with value V that is first presented in cycle c0 makes the block time of every later cycle c equal to V + (c - c0). A word is first presented in the first cycle in which ``cmd_valid`` is high with it, that is, a cycle with ``cmd_valid`` high after a cycle with ``cmd_valid`` low or after a transfer. All blocks of the chip that see the word in the same cycle therefore agree on the time, however long each of them holds the word. The word takes effect only when every start queue and the update, lookup and carrier phase pipelines are empty. Because ``cmd_ready`` comes from a register, a timer-set word presented right after another transfer is taken at once and held inside, with ``cmd_ready`` low, while the starts already queued are released in the old time base. A word presented while ``cmd_ready`` is low is taken only when the block is empty. Either way the word then clears every frame's valid bit and the valid bit of the last accepted time. A frame store register access may go ahead of a timer-set word that is held inside.
+A timer-set word with value V that is first presented in cycle c0 makes the block time of every later cycle c equal to V + (c - c0). A word is first presented in the first cycle in which ``cmd_valid`` is high with it, that is, a cycle with ``cmd_valid`` high after a cycle with ``cmd_valid`` low or after a transfer. All blocks of the chip that see the word in the same cycle therefore agree on the time, however long each of them holds the word. The word takes effect only when every start queue and the update, lookup and carrier phase pipelines are empty. Because ``cmd_ready`` comes from a register, a timer-set word presented right after another transfer is taken at once and held inside, with ``cmd_ready`` low, while the starts already queued are released in the old time base. A word presented while ``cmd_ready`` is low is taken in the cycle after the block is empty. ``cmd_ready`` rises two cycles after the word is taken at the earliest. Either way the word then clears every frame's valid bit and the valid bit of the last accepted time. A frame store register access may go ahead of a timer-set word that is held inside.
 
 Every comparison of two times is modular: time a is at or past time b when bit 39 of a - b is zero.
 

@@ -274,7 +274,7 @@ What the bench cannot reach
 * The time that a FIFO takes to restart after a reset, for which the manual gives no upper bound.
 * Scan shift, which has a simulation of its own. Test mode is checked only at ``fclkN`` and ``scan_out``, with ``scan_clk`` changed once, because the design files state no period for it.
 * Only the ``TONES`` value built into the RTL, which the bench reads from ``ID``. At ``TONES`` = 1 plain tone 1 pulses, starts on a busy tone 1, a carrier load that ends a plain tone 1 pulse, two tones summed and ``TONE_STATUS`` bit 1 are in the model but not exercised.
-* The RTL assertions in rtl/drv_start_queue.sv can fire at time 0, before any reset has acted, when Verilator starts from a random state. With ``+verilator+rand+reset+2 +verilator+seed+2`` the ``starts`` run stops at time 0 on the assertion at line 86 of ``gen_queue[4]``, and from all ones (``+verilator+rand+reset+1``) one in rtl/drv_intake.sv fires the same way. Such a run fails although the ports are correct. Sign-off runs the RTL bench from zeros, and the mutant and netlist runs carry no assertions, so none of them shows it.
+* The RTL assertions in rtl/drv_start_queue.sv and rtl/drv_intake.sv fired at time 0, before any reset had acted, when Verilator started from a random state or from all ones, and they stopped every gate-level run of the lane's run of record (runs/lane_signoff_trial.rst). Since commit 4e28724 they are held off by the reset pin as well as by the registered reset; the ``starts``, ``timebase`` and ``random`` runs from random and all-ones starts then raised none. The gate-level runs were not made again.
 
 Running the bench
 -----------------

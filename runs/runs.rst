@@ -19,6 +19,8 @@ lane-signoff-trial        (note)    drv_lane  sign-off       -181.9       -6,097
 lane-signoff-record       (note)    drv_lane  sign-off       -181.9       -6,097 SS      -42.4  0           0     7,593 region
 top-tree-probe            f2ba7a3   drv_top   global route   -281.3 core  -262,802 all   -380.5 247,176     n/a   12,454 region
 top-tree-repair           f2ba7a3   drv_top   clock tree     -314.8 core  -102,691 all   -360.0 n/a         n/a   12,454 region
+top-pipelined             f2ba7a3   drv_lane  detailed place +18.1 core   0 core         n/a    n/a         n/a   7,593 region
+top-pipelined             4e28724   drv_top   detailed place -13.4 core   -21.9 core     n/a    n/a         n/a   12,454 region
 ========================= ========= ========= ============== ============ ============== ====== =========== ===== ============
 
 The two sizing runs were made on the lane RTL as it stood just before commit 8d7343f, which committed it with the TONES default that they decided. Their only difference is the TONES value.
@@ -32,5 +34,7 @@ Run lane-route-trial routed the lane's clock tree database as the clock tree sta
 Runs lane-cts and lane-signoff-trial are on the lane RTL of commit f2ba7a3 with earlier states of the clock tree script that commit 46b9307 holds, lane-signoff-trial and lane-signoff-record (the same database, run of record) with the earlier of the two; lane-cts's slack is the flow's estimate with placement parasitics, lane-signoff-trial's is the sign-off command's on extracted parasitics, in func mode at SS, with hold from shift mode (lane_signoff_trial.rst).
 
 Run top-tree-probe's slack is after the tree and before any repair, with placement parasitics; its overflow is that of a two-iteration global route probe. Run top-tree-repair is the same tree after setup and hold repair; its worst hold (-360.0 ps) is scan_clk at a lane's scan_en pin, in the flow constraints, where scan_en is left free (top_tree_probe.rst).
+
+Run top-pipelined placed both levels with the flow of commit f2ba7a3, the lane on the RTL of f2ba7a3 and the top on the pipelined RTL of 4e28724 (placed before two edits there that touch only comments), on 4 threads. The top's synthesis gave 50,425 cells, 2,712 more than before. Its worst endpoints are ``u_intake.cmd_ready`` (-13.4 ps) and ``u_carrier_phase.busy`` (-8.5 ps), then the frequency table's lookup registers at +6 ps. While the RTL was being pipelined, the top's worst slack moved by up to 100 ps between revisions (-41, -133, -172 and -62 ps), so the figure has little margin. The ideal-clock fclk window (-156.5 ps) and the flow-only scan_en to scan_out paths (-1,229 ps) are left out of the WNS column.
 
 Records: Sizing the lane (tones.rst), First placement of both levels (first_place.rst), Placement repair and lane views (placement_repair.rst), Top clock tree and global route probe (top_tree_probe.rst), Lane clock tree, routing and first full sign-off (lane_signoff_trial.rst).
