@@ -35,6 +35,6 @@ Runs lane-cts and lane-signoff-trial are on the lane RTL of commit f2ba7a3 with 
 
 Run top-tree-probe's slack is after the tree and before any repair, with placement parasitics; its overflow is that of a two-iteration global route probe. Run top-tree-repair is the same tree after setup and hold repair; its worst hold (-360.0 ps) is scan_clk at a lane's scan_en pin, in the flow constraints, where scan_en is left free (top_tree_probe.rst).
 
-Run top-pipelined placed both levels with the flow of commit f2ba7a3, the lane on the RTL of f2ba7a3 and the top on the pipelined RTL of 4e28724 (placed before two edits there that touch only comments), on 4 threads. The top's synthesis gave 50,425 cells, 2,712 more than before. Its worst endpoints are ``u_intake.cmd_ready`` (-13.4 ps) and ``u_carrier_phase.busy`` (-8.5 ps), then the frequency table's lookup registers at +6 ps. While the RTL was being pipelined, the top's worst slack moved by up to 100 ps between revisions (-41, -133, -172 and -62 ps), so the figure has little margin. The ideal-clock fclk window (-156.5 ps) and the flow-only scan_en to scan_out paths (-1,229 ps) are left out of the WNS column.
+Run top-pipelined placed both levels with the flow of commit f2ba7a3, the lane on the RTL of f2ba7a3 and the top on the pipelined RTL of 4e28724 (placed before two edits there that touch only comments), on 4 threads. The top's synthesis gave 50,425 cells, 2,712 more than before. Its worst endpoints are ``u_intake.cmd_ready`` (-13.4 ps) and ``u_carrier_phase.busy`` (-8.5 ps), then the frequency table's lookup registers at +6 ps. While the RTL was being pipelined, the top's worst slack moved by up to 100 ps between revisions (-41, -133, -172 and -62 ps), so the figure has little margin. A clean checkout of 4e28724 run as CI runs it (8 threads, the flow of that commit) gave -9.8 ps at the top (``u_carrier_phase.busy``) and +23.8 ps at the lane after global placement and its repair. The ideal-clock fclk window (-156.5 ps) and the flow-only scan_en to scan_out paths (-1,229 ps) are left out of the WNS column.
 
 Records: Sizing the lane (tones.rst), First placement of both levels (first_place.rst), Placement repair and lane views (placement_repair.rst), Top clock tree and global route probe (top_tree_probe.rst), Lane clock tree, routing and first full sign-off (lane_signoff_trial.rst).
