@@ -9,7 +9,7 @@ export KIT_LIB := build/kit/lib
 export TMPDIR := /tmp
 
 .DELETE_ON_ERROR:
-.PHONY: FORCE flow-lane flow-top ci-lane-gpl check-floorplan check-floorplan-cases
+.PHONY: FORCE flow-lane flow-top ci-lane-gpl check-floorplan check-floorplan-cases picture-routed
 FORCE:
 
 DESIGN_JSON_drv_lane ?= designs/drv_lane.json
@@ -20,6 +20,12 @@ LEVEL_drv_lane := lane
 LEVEL_drv_top := top
 BLACK_BOXES_drv_top := drv_lane
 BLOCK_LIBS_drv_top := build/drv_lane/views/drv_lane.lib
+LANE_LEF := build/drv_lane/views/drv_lane.lef
+LANE_LIBS := build/drv_lane/views/drv_lane_slow.lib build/drv_lane/views/drv_lane_fast.lib
+
+# the eco reads these parasitics (CORNER.spef) where they are named, else it extracts its own
+ECO_PARASITICS_drv_lane ?=
+ECO_PARASITICS_drv_top ?=
 
 rtl_files = $(shell $(PYTHON) flow/signature.py --files $(DESIGN_JSON_$(1)) 2>/dev/null)
 
@@ -36,21 +42,40 @@ common_inputs := flow/signature.py flow/common.tcl
 synth_inputs = flow/synth.tcl flow/abc.script flow/settings/synth.tcl $(wildcard flow/cells/*.v) \
   $(DESIGN_JSON_$(1)) $(call rtl_files,$(1)) BLACK_BOXES=$(BLACK_BOXES_$(1))
 constraints = $(SDC_$(1)) $(wildcard sdc/$(1).tcl)
-floorplan_inputs = $(common_inputs) flow/floorplan_$(LEVEL_$(1)).tcl flow/settings/floorplan.tcl \
+floorplan_inputs = $(common_inputs) flow/floorplan_$(LEVEL_$(1)).tcl flow/settings/floorplan.tcl  \
   $(wildcard flow/pins/*) $(constraints)
-pdn_inputs = $(common_inputs) flow/pdn_$(LEVEL_$(1)).tcl flow/settings/pdn.tcl flow/settings/floorplan.tcl
+pdn_inputs = $(common_inputs) flow/pdn_$(LEVEL_$(1)).tcl flow/settings/pdn.tcl flow/settings/floorplan.tcl 
 scan_inputs = $(common_inputs) flow/scan.tcl
 gpl_inputs = $(common_inputs) flow/place.tcl flow/scan_stitch.tcl flow/settings/place.tcl flow/settings/layers.tcl $(constraints)
 dpl_inputs = $(common_inputs) flow/detail_place.tcl flow/settings/layers.tcl $(constraints)
+cts_inputs = $(common_inputs) flow/repair.tcl flow/cts.tcl flow/fclk_window.tcl flow/settings/cts.tcl flow/settings/layers.tcl $(constraints)
+grt_inputs = $(common_inputs) flow/repair.tcl flow/global_route.tcl flow/settings/route.tcl flow/settings/layers.tcl $(constraints)
+drt_inputs = $(common_inputs) flow/detail_route.tcl flow/settings/route.tcl flow/settings/layers.tcl
+final_inputs = $(common_inputs) flow/final.tcl flow/gds.py flow/settings/final.tcl
+eco_inputs = $(common_inputs) flow/repair.tcl flow/eco.tcl flow/window_trim.tcl flow/final.tcl flow/gds.py flow/settings/final.tcl \
+  flow/settings/cts.tcl flow/settings/route.tcl flow/settings/eco.tcl flow/settings/layers.tcl $(constraints) ECO_PARASITICS=$(ECO_PARASITICS_$(1))
+# the lane's views come from its routed database; LANE_VIEWS_FROM=placed writes them from the placed lane
+# with a throwaway tree, so that the top can be placed without routing the lane (CI)
+LANE_VIEWS_FROM ?= routed
+ifeq ($(LANE_VIEWS_FROM),placed)
+views_inputs = $(common_inputs) flow/views_placed.tcl $(constraints)
+views_follows = $(call sig,drv_lane,dpl)
+views_source = build/drv_lane/6_dpl.odb
+views_script = views_placed
+else
 views_inputs = $(common_inputs) flow/views.tcl $(constraints)
+views_follows = $(call sig,drv_lane,eco)
+views_source = build/drv_lane/10_eco.odb
+views_script = views
+endif
 
-stage_env = DESIGN=$(1) OUT_DIR=build/$(1) SDC=$(SDC_$(1)) BLOCK_LIBS="$(BLOCK_LIBS_$(1))" \
+stage_env = DESIGN=$(1) OUT_DIR=build/$(1) SDC=$(SDC_$(1)) BLOCK_LIBS="$(BLOCK_LIBS_$(1))" LANE_LEF=$(LANE_LEF) ECO_PARASITICS="$(ECO_PARASITICS_$(1))" \
   RTL_FILES="$(call rtl_files,$(1))" BLACK_BOXES="$(BLACK_BOXES_$(1))"
 
 # stage rule: design, stage, signatures it follows, output, output it follows, command
 define stage
 build/$(1)/sig/$(2).sig: FORCE $(3)
-	@$(PYTHON) flow/signature.py $$@ $(3) -- $$(call $(2)_inputs,$(1))
+	@$(PYTHON) flow/signature.py $$@ $(3) -- $$(call $(2)_inputs,$(1)) $$(wildcard flow/settings/$(1)/*.tcl)
 
 build/$(1)/$(4): build/$(1)/sig/$(2).sig | $(5)
 	@mkdir -p build/$(1)/logs build/$(1)/reports
@@ -72,18 +97,32 @@ $(eval $(call stage,drv_lane,pdn,$(call sig,drv_lane,floorplan),3_pdn.odb,build/
 $(eval $(call stage,drv_lane,scan,$(call sig,drv_lane,pdn),4_scan.odb,build/drv_lane/3_pdn.odb,$(call openroad_run,scan)))
 $(eval $(call stage,drv_lane,gpl,$(call sig,drv_lane,scan),5_gpl.odb,build/drv_lane/4_scan.odb,$(call openroad_run,place)))
 $(eval $(call stage,drv_lane,dpl,$(call sig,drv_lane,gpl),6_dpl.odb,build/drv_lane/5_gpl.odb,$(call openroad_run,detail_place)))
-$(eval $(call stage,drv_lane,views,$(call sig,drv_lane,dpl),views/drv_lane.lef,build/drv_lane/6_dpl.odb,$(call openroad_run,views)))
+$(eval $(call stage,drv_lane,cts,$(call sig,drv_lane,dpl),7_cts.odb,build/drv_lane/6_dpl.odb,$(call openroad_run,cts)))
+$(eval $(call stage,drv_lane,grt,$(call sig,drv_lane,cts),8_grt.odb,build/drv_lane/7_cts.odb,$(call openroad_run,global_route)))
+$(eval $(call stage,drv_lane,drt,$(call sig,drv_lane,grt),9_drt.odb,build/drv_lane/8_grt.odb,$(call openroad_run,detail_route)))
+$(eval $(call stage,drv_lane,final,$(call sig,drv_lane,drt),final.gds,build/drv_lane/9_drt.odb,$(call openroad_run,final)))
+$(eval $(call stage,drv_lane,eco,$(call sig,drv_lane,final),10_eco.odb,build/drv_lane/final.gds,$(call openroad_run,eco)))
+$(eval $(call stage,drv_lane,views,$(views_follows),views/drv_lane.lef,$(views_source),$(call openroad_run,$(views_script))))
 
-# the top places the lane by its abstract, so the lane's views come first
+# the top places the lane by its abstract, so the lane's views come first; the top's stages follow the
+# content of the views they read, the floorplan the abstract and the clock tree the timing views, so that
+# a lane change that leaves them as they were does not rebuild the top
+$(LANE_LIBS): $(LANE_LEF) ;
+
 $(eval $(call stage,drv_top,synth,,1_synth.v,build/kit/lib/.done,$(yosys_run)))
-$(eval $(call stage,drv_top,floorplan,$(call sig,drv_top,synth) $(call sig,drv_lane,views),2_floorplan.odb,build/drv_top/1_synth.v build/drv_lane/views/drv_lane.lef,$(call openroad_run,floorplan_top)))
+$(eval $(call stage,drv_top,floorplan,$(call sig,drv_top,synth) $(LANE_LEF),2_floorplan.odb,build/drv_top/1_synth.v,$(call openroad_run,floorplan_top)))
 $(eval $(call stage,drv_top,pdn,$(call sig,drv_top,floorplan),3_pdn.odb,build/drv_top/2_floorplan.odb,$(call openroad_run,pdn_top)))
 $(eval $(call stage,drv_top,scan,$(call sig,drv_top,pdn),4_scan.odb,build/drv_top/3_pdn.odb,$(call openroad_run,scan)))
 $(eval $(call stage,drv_top,gpl,$(call sig,drv_top,scan),5_gpl.odb,build/drv_top/4_scan.odb,$(call openroad_run,place)))
 $(eval $(call stage,drv_top,dpl,$(call sig,drv_top,gpl),6_dpl.odb,build/drv_top/5_gpl.odb,$(call openroad_run,detail_place)))
+$(eval $(call stage,drv_top,cts,$(call sig,drv_top,dpl) $(LANE_LIBS),7_cts.odb,build/drv_top/6_dpl.odb,$(call openroad_run,cts)))
+$(eval $(call stage,drv_top,grt,$(call sig,drv_top,cts),8_grt.odb,build/drv_top/7_cts.odb,$(call openroad_run,global_route)))
+$(eval $(call stage,drv_top,drt,$(call sig,drv_top,grt),9_drt.odb,build/drv_top/8_grt.odb,$(call openroad_run,detail_route)))
+$(eval $(call stage,drv_top,final,$(call sig,drv_top,drt),final.gds,build/drv_top/9_drt.odb,$(call openroad_run,final)))
+$(eval $(call stage,drv_top,eco,$(call sig,drv_top,final),10_eco.odb,build/drv_top/final.gds,$(call openroad_run,eco)))
 
-flow-lane: build/drv_lane/6_dpl.odb build/drv_lane/views/drv_lane.lef
-flow-top: build/drv_top/6_dpl.odb
+flow-lane: build/drv_lane/10_eco.odb build/drv_lane/views/drv_lane.lef
+flow-top: build/drv_top/10_eco.odb signoff/drv_top.sources.toml
 
 # floorplan and scan targets of every placed level
 check_targets = ODB=build/$(1)/$(2).odb SYNTH_STAT=build/$(1)/reports/synth_stat.txt LEGALIZED=$(3) \
@@ -105,6 +144,10 @@ check-floorplan-cases: build/drv_lane/5_gpl.odb
 
 ci-lane-gpl: build/drv_lane/5_gpl.odb check-floorplan check-floorplan-cases
 
-# feed points of the chip's M9 for the top's sign-off
-build/drv_top/power_sources.toml: build/drv_top/3_pdn.odb flow/power_sources.tcl flow/settings/pdn.tcl
+# feed points of the chip's M9 for the top's sign-off, committed beside its configuration
+signoff/drv_top.sources.toml: build/drv_top/3_pdn.odb flow/power_sources.tcl flow/settings/pdn.tcl
 	ODB=$< TOML=$@ $(OPENROAD) -no_init -exit flow/power_sources.tcl
+
+# routing layers of the lane's GDS, committed under runs/
+picture-routed: build/drv_lane/final.gds
+	$${PYTHON_EXE:-python3} flow/picture_gds.py build/drv_lane/final.gds runs/drv_lane_routed.png 480

@@ -39,10 +39,17 @@ foreach file [list $::env(ODB) $::env(SYNTH_STAT) flow/settings/floorplan.tcl fl
 source flow/settings/floorplan.tcl
 source flow/settings/layers.tcl
 source flow/settings/place.tcl
+read_db $::env(ODB)
+# the level's own settings where they stand, as the flow reads them
+foreach name {floorplan layers place} {
+  set own flow/settings/[[ord::get_db_block] getName]/$name.tcl
+  if {[file exists $own]} {
+    source $own
+  }
+}
 if {[info exists ::env(OVERRIDE)] && $::env(OVERRIDE) ne ""} {
   source $::env(OVERRIDE)
 }
-read_db $::env(ODB)
 set block [ord::get_db_block]
 set design [$block getName]
 if {![info exists target_utilization($design)]} {
@@ -127,8 +134,7 @@ if {$design eq "drv_lane"} {
   set column_left [expr {[microns [[[lindex $lanes 1] getBBox] xMax]] + $lane_halo}]
   set column_right [expr {[microns [[[lindex $lanes 2] getBBox] xMin]] - $lane_halo}]
   set core_width [expr {$die_width - 2 * $edge_margin}]
-  set region_area [expr {$core_width * ($band_height + $die_height - $north_margin - $strip_bottom) \
-    + ($column_right - $column_left) * ($strip_bottom - $band_top)}]
+  set region_area [expr {$core_width * ($band_height + $die_height - $north_margin - $strip_bottom)}]
 }
 set percent [expr {100.0 * $synth_area / $region_area}]
 if {abs($percent - $target_utilization($design)) > $utilization_tolerance} {

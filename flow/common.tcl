@@ -4,6 +4,16 @@ set design $::env(DESIGN)
 set out_dir $::env(OUT_DIR)
 set_thread_count $::env(THREADS)
 
+# a settings file of the flow, then the same file of the level's own where it stands
+# (flow/settings/DESIGN/NAME.tcl), so that a setting of one level is an input of that level's stages alone
+proc settings {name} {
+  uplevel #0 [list source flow/settings/$name.tcl]
+  set own flow/settings/$::design/$name.tcl
+  if {[file exists $own]} {
+    uplevel #0 [list source $own]
+  }
+}
+
 proc fail {message} {
   puts "FAIL: $message"
   exit 1
@@ -213,10 +223,12 @@ proc place_macro_at {inst x y orient} {
 # the net that the logic behind an input port sees, past its port buffer
 proc buffered_input {port {buffer_type BUFx4_ASAP7_75t_L}} {
   set block [ord::get_db_block]
+  # new names carry no brackets, which a parasitics reader takes for a bus bit
+  set base [string map {[ _ ] {}} $port]
   set bterm [$block findBTerm $port]
   set net [$bterm getNet]
   if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block ${port}_port]
+    set net [odb::dbNet_create $block ${base}_port]
     $bterm connect $net
   }
   set loads [$net getITerms]
@@ -227,8 +239,8 @@ proc buffered_input {port {buffer_type BUFx4_ASAP7_75t_L}} {
   if {[llength $loads] > 0} {
     return $net
   }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_type] port_buffer_$port]
-  set inner [odb::dbNet_create $block ${port}_buffered]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_type] port_buffer_$base]
+  set inner [odb::dbNet_create $block ${base}_buffered]
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $inner
   set core [ord::get_db_core]

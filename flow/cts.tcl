@@ -1,6 +1,7 @@
 source flow/common.tcl
-source flow/settings/layers.tcl
-source flow/settings/cts.tcl
+source flow/repair.tcl
+settings layers
+settings cts
 
 read_kit SS FF
 read_db $out_dir/6_dpl.odb
@@ -34,12 +35,14 @@ foreach inst [$block getInsts] {
   }
 }
 
-# delay cells in series ahead of one input pin, at its cell's place until legalized
-proc insert_chain {iterm masters prefix} {
+# delay cells in series ahead of input pins on one net, at the first pin's cell until legalized
+proc insert_chain {iterms masters prefix} {
   set block [ord::get_db_block]
-  lassign [[$iterm getInst] getLocation] x y
-  set net [$iterm getNet]
-  $iterm disconnect
+  lassign [[[lindex $iterms 0] getInst] getLocation] x y
+  set net [[lindex $iterms 0] getNet]
+  foreach iterm $iterms {
+    $iterm disconnect
+  }
   set cells {}
   foreach master $masters {
     set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${prefix}_[llength $cells]]
@@ -51,7 +54,9 @@ proc insert_chain {iterm masters prefix} {
     [$cell findITerm Y] connect $net
     lappend cells $cell
   }
-  $iterm connect $net
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
   return $cells
 }
 
@@ -122,26 +127,52 @@ foreach iterm $launch_pins {
 # tree
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -sink_clustering_enable -repair_clock_nets
 
-# launch buffer, centred on its loads, beside the mux
+# launch buffers: the launch registers in groups side by side, each group on one buffer at its centre,
+# every buffer on the mux, and the generator with the group nearest to it
+set launch_buffers {}
 if {$launch_root ne ""} {
-  set xs {}
-  set ys {}
+  set registers {}
+  set generator_pin ""
   foreach iterm $launch_pins {
-    set box [[$iterm getInst] getBBox]
-    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-    lappend ys [$box yMin]
+    if {[[[$iterm getInst] getMaster] isSequential]} {
+      set box [[$iterm getInst] getBBox]
+      lappend registers [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] $iterm]
+    } else {
+      set generator_pin $iterm
+    }
   }
-  set launch_buffer_inst [odb::dbInst_create $block [$db findMaster $launch_buffer] clkbuf_launch]
-  set launch_net [odb::dbNet_create $block clk_launch]
-  $launch_net setSigType CLOCK
-  [$launch_buffer_inst findITerm A] connect $launch_root
-  [$launch_buffer_inst findITerm Y] connect $launch_net
-  foreach iterm $launch_pins {
-    $iterm connect $launch_net
+  set registers [lsort -integer -index 0 $registers]
+  set count [llength $registers]
+  set centres {}
+  for {set group 0} {$group < $launch_groups} {incr group} {
+    set members [lrange $registers [expr {$group * $count / $launch_groups}] [expr {($group + 1) * $count / $launch_groups - 1}]]
+    set xs [lmap member $members {lindex $member 0}]
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set y [tcl::mathfunc::min {*}[lmap member $members {lindex $member 1}]]
+    set buffer [odb::dbInst_create $block [$db findMaster $launch_buffer] clkbuf_launch_$group]
+    set net [odb::dbNet_create $block clk_launch_$group]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $launch_root
+    [$buffer findITerm Y] connect $net
+    foreach member $members {
+      [lindex $member 2] connect $net
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend launch_buffers $buffer
+    lappend centres $x
   }
-  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
-  $launch_buffer_inst setLocation $x [tcl::mathfunc::min {*}$ys]
-  $launch_buffer_inst setPlacementStatus PLACED
+  if {$generator_pin ne ""} {
+    set box [[$generator_pin getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set nearest 0
+    foreach centre $centres index [lsearch -all $centres *] {
+      if {abs($centre - $x) < abs([lindex $centres $nearest] - $x)} {
+        set nearest $index
+      }
+    }
+    $generator_pin connect [[[lindex $launch_buffers $nearest] findITerm Y] getNet]
+  }
 }
 
 # memories onto the nearest leaf buffer below their old clock net, gated branches left out
@@ -204,8 +235,8 @@ estimate_parasitics -placement
 
 # shift delay: in shift mode the dac outputs are held against scan_clk's mean arrival over every register,
 # which the lclk side reaches well before the core tree; delay cells on scan_clk's way into the mux that
-# drives the launch branch move only shift timing, and the shortest chain that gives the hold margin at
-# both corners is kept
+# drives the launch buffers move shift timing alone, so the functional lclk tree and window stand, and
+# the shortest chain that gives the hold margin at both corners is kept
 proc shift_hold {ports} {
   set worst inf
   foreach corner {slow fast} {
@@ -218,9 +249,10 @@ proc shift_hold {ports} {
   return $worst
 }
 
+# the port behind an input pin, through buffers only
 proc from_port {iterm} {
   set net [$iterm getNet]
-  for {set level 0} {$level < 8 && $net ne "NULL"} {incr level} {
+  while {$net ne "NULL"} {
     if {[llength [$net getBTerms]]} {
       return [[lindex [$net getBTerms] 0] getName]
     }
@@ -234,7 +266,7 @@ proc from_port {iterm} {
 }
 
 set shift_chain {}
-if {$launch_root ne ""} {
+if {$launch_root ne "" && $scan_clock in [lmap clock [all_clocks] {get_name $clock}]} {
   set mux [[$launch_root getFirstOutput] getInst]
   set test_pin ""
   foreach iterm [$mux getITerms] {
@@ -243,14 +275,14 @@ if {$launch_root ne ""} {
     }
   }
   if {$test_pin eq ""} {
-    fail "[$mux getName] drives the launch branch but takes no $scan_clock"
+    fail "[$mux getName] drives the launch buffers but takes no $scan_clock"
   }
   set last [lindex $shift_delay_chains end]
   foreach chain $shift_delay_chains {
     set cells [insert_chain $test_pin $chain shift_delay]
     estimate_parasitics -placement
     set slack [shift_hold $window_ports]
-    puts "shift delay {$chain}: dac hold [format %.1f $slack] ps"
+    puts "shift delay {$chain}: dac hold in shift [format %.1f $slack] ps"
     set shift_chain $chain
     if {$slack >= $cts_hold_margin || $chain eq $last} {
       break
@@ -323,52 +355,10 @@ if {$launch_root ne "" && $forwarded ne "NULL"} {
   estimate_parasitics -placement
 }
 
-# the window's cells stay as set while the rest is repaired: with both corners loaded, fclk takes
-# the slow corner's latency at the fast one too, and repair would chase hold misses that aren't there
-set window_cells {}
-if {$launch_root ne ""} {
-  foreach iterm [[$block findNet clk_launch] getITerms] {
-    lappend window_cells [$iterm getInst]
-  }
-  foreach port [get_ports $window_ports] {
-    set net [[$block findBTerm [get_full_name $port]] getNet]
-    while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
-      set inst [[$net getFirstOutput] getInst]
-      lappend window_cells $inst
-      if {[[$inst getMaster] isSequential]} {
-        break
-      }
-      set net [[lindex [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getNet]
-    }
-  }
-  set net [$forwarded getNet]
-  while {$net ne $launch_root} {
-    set inst [[$net getFirstOutput] getInst]
-    lappend window_cells $inst
-    set net [[lindex [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getNet]
-  }
-}
-set window_cells [lsort -unique $window_cells]
-set window_nets {}
-foreach inst $window_cells {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend window_nets [$iterm getNet]
-    }
-  }
-}
-# registers stay free, because hold buffers on their inputs need that
-set window_cells [lmap inst $window_cells {expr {[[$inst getMaster] isSequential] ? [continue] : $inst}}]
-foreach object [concat $window_cells $window_nets] {
-  $object setDoNotTouch 1
-}
+set window_objects [hold_window $window_ports $forwarded_port]
 
-# the window is judged above, one corner a session, so repair leaves its ports out
-set_false_path -to [get_ports $window_ports]
-
-# repair, setup then hold; the hold buffers may be the kit's delay cells
-set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */SDF* */ICG* */DFFHQx4* */DFFLQ* */DFFASRHQN* */DHL* */DLL*}]
-unset_dont_use [get_lib_cells */HB*]
+# repair, setup then hold
+set_repair_cells
 repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $cts_hold_margin
 
@@ -400,17 +390,25 @@ proc mend {name side masters margin} {
   set other_margin [expr {$side eq "min" ? 0 : $::cts_hold_margin}]
   set iterm [sta::sta_to_db_pin [get_pins $name]]
   set driver [[$iterm getNet] getFirstOutput]
+  set trials {}
   foreach master $masters {
+    foreach share [expr {$side eq "max" ? {0.5 0.75 1.0} : {1.0}}] {
+      lappend trials [list $master $share]
+    }
+  }
+  foreach trial $trials {
+    lassign $trial master share
     set cell [insert_chain $iterm [list $master] mend_$::mended]
-    if {$side eq "max" && $driver ne "NULL"} {
+    if {$driver ne "NULL"} {
       lassign [[$driver getInst] getLocation] x0 y0
       lassign [[$iterm getInst] getLocation] x1 y1
-      $cell setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+      $cell setLocation [expr {round($x0 + $share * ($x1 - $x0))}] [expr {round($y0 + $share * ($y1 - $y0))}]
     }
     estimate_parasitics -placement
     set slack [pin_slack $name $side]
+    puts "$name trial $master at $share: [format %.1f $slack] ps, other side [format %.1f [pin_slack $name $other]] ps"
     if {$slack >= $margin && [pin_slack $name $other] >= $other_margin} {
-      puts "$name ([dict get {min hold max setup} $side]) mended by $master: [format %.1f $slack] ps"
+      puts "$name ([dict get {min hold max setup} $side]) mended by $master at $share of its wire: [format %.1f $slack] ps"
       incr ::mended
       return 1
     }
@@ -434,9 +432,7 @@ foreach name [failing_ends min 0] {
   mend $name min $hold_mend_cells $cts_hold_margin
 }
 repair_timing -hold -hold_margin $cts_hold_margin
-foreach object [concat $window_cells $window_nets] {
-  $object setDoNotTouch 0
-}
+release_window $window_objects
 
 # legal placement
 detailed_placement

@@ -1,5 +1,5 @@
 source flow/common.tcl
-source flow/settings/layers.tcl
+settings layers
 
 read_kit SS
 read_db $out_dir/5_gpl.odb

@@ -1,6 +1,6 @@
 source flow/common.tcl
-source flow/settings/layers.tcl
-source flow/settings/cts.tcl
+settings layers
+settings cts
 
 # one corner a session, because with several a generated clock takes the slow corner's latency
 read_kit $::env(CORNER)

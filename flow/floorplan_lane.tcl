@@ -1,5 +1,5 @@
 source flow/common.tcl
-source flow/settings/floorplan.tcl
+settings floorplan
 
 read_kit SS
 read_verilog $out_dir/1_synth.v

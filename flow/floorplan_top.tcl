@@ -1,8 +1,8 @@
 source flow/common.tcl
-source flow/settings/floorplan.tcl
+settings floorplan
 
 read_kit SS
-read_lef build/drv_lane/views/drv_lane.lef
+read_lef $::env(LANE_LEF)
 read_verilog $out_dir/1_synth.v
 link_design $design
 read_constraints $::env(SDC)
@@ -40,39 +40,36 @@ foreach lane $lanes {
   place_macro_at $lane [lindex $lane_x $number] $lane_y R0
 }
 
-# rows beside the lanes only in the central column; the channels stay plain
+# no rows beside the lanes: the channels and the central column stay plain, with a hard placement
+# blockage, and carry the nets between the band and the strip
+set block [ord::get_db_block]
 foreach row [$block getRows] {
   set y [lindex [$row getOrigin] 1]
-  if {$y < [ord::microns_to_dbu $band_top] || $y >= [ord::microns_to_dbu $strip_bottom]} {
-    continue
+  if {$y >= [ord::microns_to_dbu $band_top] && $y < [ord::microns_to_dbu $strip_bottom]} {
+    odb::dbRow_destroy $row
   }
-  set name [$row getName]
-  set orient [$row getOrient]
-  set site [$row getSite]
-  odb::dbRow_destroy $row
-  set sites [expr {int(round(($column_right - $column_left) / 0.054))}]
-  odb::dbRow_create $block ${name}_column $site [ord::microns_to_dbu $column_left] $y \
-    $orient HORIZONTAL $sites [ord::microns_to_dbu 0.054]
 }
-foreach channel {0 2} {
-  set left [expr {[lindex $lane_x $channel] + $lane_width}]
-  set right [lindex $lane_x [expr {$channel + 1}]]
+foreach gap {0 1 2} {
+  set left [expr {[lindex $lane_x $gap] + $lane_width}]
+  set right [lindex $lane_x [expr {$gap + 1}]]
   odb::dbBlockage_create $block [ord::microns_to_dbu $left] [ord::microns_to_dbu $band_top] \
     [ord::microns_to_dbu $right] [ord::microns_to_dbu $strip_bottom]
 }
 
-# frame SRAMs stacked at the column's north end, pins west on the slot of logic rows;
-# the lookup copy on top, next to the dispatch in the strip
+# frame SRAMs side by side at the strip's centre, flush with the north edge, each with its pins facing
+# its own half of the strip (the west one R0, pins west; the east one mirrored, pins east), so that
+# the strip below them stays open to the traffic between its halves; the lookup copy is the west one
 set ram_pitch 0.048
 set frame_rams [find_insts fakeregfile_64x64]
 set frame_rams [lsort -command {apply {{a b} {expr {[string match *lookup* [$b getName]] - [string match *lookup* [$a getName]]}}}} $frame_rams]
 set ram_master [[lindex $frame_rams 0] getMaster]
-set ram_x [expr {$ram_pitch * floor(($column_right - [ord::dbu_to_microns [$ram_master getWidth]]) / $ram_pitch)}]
-set ram_top $core_top
-foreach ram $frame_rams orient $frame_ram_orient {
-  set ram_y [expr {$ram_pitch * floor(($ram_top - [ord::dbu_to_microns [$ram_master getHeight]]) / $ram_pitch)}]
-  place_macro_at $ram $ram_x $ram_y $orient
-  set ram_top $ram_y
+set ram_width [ord::dbu_to_microns [$ram_master getWidth]]
+set ram_y [expr {$ram_pitch * floor(($core_top - [ord::dbu_to_microns [$ram_master getHeight]]) / $ram_pitch)}]
+set centre [expr {$die_width / 2}]
+set ram_xs [list [expr {$ram_pitch * floor(($centre - $frame_ram_gap / 2 - $ram_width) / $ram_pitch)}] \
+  [expr {$ram_pitch * ceil(($centre + $frame_ram_gap / 2) / $ram_pitch)}]]
+foreach ram $frame_rams orient $frame_ram_orient x $ram_xs {
+  place_macro_at $ram $x $ram_y $orient
 }
 
 # south pins directly below the lanes' pins, under the new names
@@ -148,7 +145,15 @@ foreach bterm $south_ports {
   incr index
 }
 
-# checks and figures; the top's region is the band, the strip and the column
+# the band keeps only the port buffers: a soft placement blockage over its rows once they stand, which
+# global placement keeps out of and legalization may still use, so that no other cell is placed there and
+# no net runs from the band to the strip across a lane; the port buffers' nets reach the strip through the
+# channels and the column
+set band_blockage [odb::dbBlockage_create $block [ord::microns_to_dbu $core_left] [ord::microns_to_dbu $south_margin] \
+  [ord::microns_to_dbu $core_right] [ord::microns_to_dbu $band_top]]
+$band_blockage setSoft
+
+# checks and figures; the top's region is the band and the strip
 set macro_count [check_macros]
 set cell_area 0.0
 foreach inst [$block getInsts] {
@@ -157,8 +162,7 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
   }
 }
-set region_area [expr {($core_right - $core_left) * ($band_height + $core_top - $strip_bottom) \
-  + ($column_right - $column_left) * ($strip_bottom - $band_top)}]
+set region_area [expr {($core_right - $core_left) * ($band_height + $core_top - $strip_bottom)}]
 set report [open $out_dir/reports/floorplan.txt w]
 puts $report [format "die %.3f x %.3f um" $die_width $die_height]
 puts $report [format "macros %d" $macro_count]

@@ -1,5 +1,5 @@
 source flow/common.tcl
-source flow/settings/pdn.tcl
+settings pdn
 
 read_kit SS
 read_db $out_dir/2_floorplan.odb

@@ -1,6 +1,6 @@
 source flow/common.tcl
-source flow/settings/floorplan.tcl
-source flow/settings/pdn.tcl
+settings floorplan
+settings pdn
 
 read_kit SS
 read_db $out_dir/2_floorplan.odb

@@ -1,6 +1,6 @@
 source flow/common.tcl
-source flow/settings/layers.tcl
-source flow/settings/place.tcl
+settings layers
+settings place
 
 read_kit SS
 read_db $out_dir/4_scan.odb

@@ -94,3 +94,7 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "the scan stitch after global placement chains the flops through their scan inputs and drives scan_out; the RTL declares the scan ports and ties scan_out low"
+
+[[retimed]]
+registers = ["gen_tone[*].u_tone_engine.angle_late_q*"]
+reason = "Yosys merges the phasor ROM's address register (angle_late_q, bits 7 to 0) into the ROM's read port and maps the ROM with registered sine and cosine outputs (u_phasor_rom.sine, u_phasor_rom.cosine), so the magnitude registers behind it see the same values one register earlier in the logic"

@@ -1,4 +1,4 @@
-include = "signoff/drv_top.limits.toml"
+include = ["signoff/drv_top.limits.toml", "signoff/drv_top.sources.toml"]
 design = "designs/drv_top.json"
 patience = 8
 

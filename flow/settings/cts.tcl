@@ -3,8 +3,11 @@ set clock_buffer BUFx12f_ASAP7_75t_SL
 set clock_gate_cell ICGx5_ASAP7_75t_SL
 set clock_wire_layer M5
 
-# the dac launch registers and the fclk generator share one buffer on the lclk mux
-set launch_buffer BUFx24_ASAP7_75t_SL
+# the dac launch registers and the fclk generator hang on buffers of their own at the lclk mux, one
+# for each half of the row, because one buffer across the whole row left 78 ps of clock slew at TT
+# against the kit's 60
+set launch_buffer BUFx16f_ASAP7_75t_SL
+set launch_groups 2
 
 # repair after the tree, both corners; hold keeps a margin for flat timing, which reads hold
 # inside a block 4 to 6 ps worse than the block alone
@@ -18,13 +21,13 @@ set forwarded_port fclk
 set fclk_delay_cells {BUFx2_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL}
 set fclk_delay_length 3
 
-# delay on scan_clk into the launch branch's mux, tried in this order until shift-mode hold at the
-# dac ports holds
+# delay on scan_clk into the lclk mux, tried in this order until shift-mode hold at the dac ports holds
 set scan_clock scan_clk
 set shift_delay_chains {
   {}
   {HB2xp67_ASAP7_75t_SL}
   {HB4xp67_ASAP7_75t_SL}
+  {HB4xp67_ASAP7_75t_SL BUFx2_ASAP7_75t_SL}
   {HB4xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL}
   {HB4xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL}
   {HB4xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL}
