@@ -56,20 +56,19 @@ foreach gap {0 1 2} {
     [ord::microns_to_dbu $right] [ord::microns_to_dbu $strip_bottom]
 }
 
-# frame SRAMs side by side at the strip's centre, flush with the north edge, each with its pins facing
-# its own half of the strip (the west one R0, pins west; the east one mirrored, pins east), so that
-# the strip below them stays open to the traffic between its halves; the lookup copy is the west one
+# frame SRAMs stacked at the strip's west end, flush with the north edge and mirrored so that their pins
+# face east into the strip; at the strip's centre they walled off M2 and M4 across the cut that carries
+# the traffic between its halves (run top-route-probe); the lookup copy is the upper one
 set ram_pitch 0.048
 set frame_rams [find_insts fakeregfile_64x64]
 set frame_rams [lsort -command {apply {{a b} {expr {[string match *lookup* [$b getName]] - [string match *lookup* [$a getName]]}}}} $frame_rams]
 set ram_master [[lindex $frame_rams 0] getMaster]
-set ram_width [ord::dbu_to_microns [$ram_master getWidth]]
-set ram_y [expr {$ram_pitch * floor(($core_top - [ord::dbu_to_microns [$ram_master getHeight]]) / $ram_pitch)}]
-set centre [expr {$die_width / 2}]
-set ram_xs [list [expr {$ram_pitch * floor(($centre - $frame_ram_gap / 2 - $ram_width) / $ram_pitch)}] \
-  [expr {$ram_pitch * ceil(($centre + $frame_ram_gap / 2) / $ram_pitch)}]]
-foreach ram $frame_rams orient $frame_ram_orient x $ram_xs {
-  place_macro_at $ram $x $ram_y $orient
+set ram_x [expr {$ram_pitch * ceil($core_left / $ram_pitch)}]
+set ram_top $core_top
+foreach ram $frame_rams orient $frame_ram_orient {
+  set ram_y [expr {$ram_pitch * floor(($ram_top - [ord::dbu_to_microns [$ram_master getHeight]]) / $ram_pitch)}]
+  place_macro_at $ram $ram_x $ram_y $orient
+  set ram_top $ram_y
 }
 
 # south pins directly below the lanes' pins, under the new names

@@ -7,3 +7,6 @@
 # the four lanes, the channels and the column fix, and grows in height until the strip gives the top's
 # wire about the lane's density: a 63.72 um strip, 21,930 um2 of top region.
 set die_height 183.6
+
+# frame SRAMs stacked at the strip's west end, both mirrored so that their pins face east into the strip
+set frame_ram_orient {MY MY}
