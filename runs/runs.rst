@@ -21,6 +21,10 @@ top-tree-probe            f2ba7a3   drv_top   global route   -281.3 core  -262,8
 top-tree-repair           f2ba7a3   drv_top   clock tree     -314.8 core  -102,691 all   -360.0 n/a         n/a   12,454 region
 top-pipelined             f2ba7a3   drv_lane  detailed place +18.1 core   0 core         n/a    n/a         n/a   7,593 region
 top-pipelined             4e28724   drv_top   detailed place -13.4 core   -21.9 core     n/a    n/a         n/a   12,454 region
+lane-flow-route           (note)    drv_lane  sign-off       -45.5        -380 SS        -1.7   0           0     7,593 region
+lane-signoff-2            6860984   drv_lane  sign-off       -0.9         -0.9 SS        +4.3   0           0     7,593 region
+top-cts-1                 (note)    drv_top   clock tree     -131.0 core  -132,599 all   -151.6 22,970      n/a   21,808 region
+top-cts-2                 6860984   drv_top   clock tree     +3.7 core    -149,278 all   +3.0   18,771      n/a   20,186 region
 ========================= ========= ========= ============== ============ ============== ====== =========== ===== ============
 
 The two sizing runs were made on the lane RTL as it stood just before commit 8d7343f, which committed it with the TONES default that they decided. Their only difference is the TONES value.
@@ -31,10 +35,14 @@ Run top-repair is the commit that follows b02d460 in the flow settings, which tu
 
 Run lane-route-trial routed the lane's clock tree database as the clock tree stage wrote it in an early version (flow/cts.tcl before it was committed), with a scratch script: global route on M2 to M6 at a 0.25 adjustment gave no overflow (M3 at 64% of its tracks, 270,822 um of wire), and detailed route ended with no violation after 34 min 42 s on 6 threads, with a peak of 22.3 GB. Its timing was not read: it shows that the lane routes at this utilization, and how long it takes.
 
-Runs lane-cts and lane-signoff-trial are on the lane RTL of commit f2ba7a3 with earlier states of the clock tree script that commit 46b9307 holds, lane-signoff-trial and lane-signoff-record (the same database, run of record) with the earlier of the two; lane-cts's slack is the flow's estimate with placement parasitics, lane-signoff-trial's is the sign-off command's on extracted parasitics, in func mode at SS, with hold from shift mode (lane_signoff_trial.rst).
+Runs lane-cts and lane-signoff-trial are on the lane RTL of commit f2ba7a3 with earlier states of the clock tree script that commit 46b9307 holds, lane-signoff-trial and lane-signoff-record (the same database, run of record) with the earlier of the two; lane-cts's slack is the flow's estimate with placement parasitics, lane-signoff-trial's is the sign-off command's on extracted parasitics, in func mode at SS, with hold from shift mode (lane_signoff_trial.rst), Flow to GDS and the top's routing probes (flow_to_gds.rst).
 
 Run top-tree-probe's slack is after the tree and before any repair, with placement parasitics; its overflow is that of a two-iteration global route probe. Run top-tree-repair is the same tree after setup and hold repair; its worst hold (-360.0 ps) is scan_clk at a lane's scan_en pin, in the flow constraints, where scan_en is left free (top_tree_probe.rst).
 
 Run top-pipelined placed both levels with the flow of commit f2ba7a3, the lane on the RTL of f2ba7a3 and the top on the pipelined RTL of 4e28724 (placed before two edits there that touch only comments), on 4 threads. The top's synthesis gave 50,425 cells, 2,712 more than before. Its worst endpoints are ``u_intake.cmd_ready`` (-13.4 ps) and ``u_carrier_phase.busy`` (-8.5 ps), then the frequency table's lookup registers at +6 ps. While the RTL was being pipelined, the top's worst slack moved by up to 100 ps between revisions (-41, -133, -172 and -62 ps), so the figure has little margin. A clean checkout of 4e28724 run as CI runs it (8 threads, the flow of that commit) gave -9.8 ps at the top (``u_carrier_phase.busy``) and +23.8 ps at the lane after global placement and its repair. The ideal-clock fclk window (-156.5 ps) and the flow-only scan_en to scan_out paths (-1,229 ps) are left out of the WNS column.
+
+Run lane-flow-route is the flow's own clock tree, global route, detailed route and final stages on the lane (the scripts of commit 6860984 before its level-settings change, which alters no lane setting), signed off into a scratch folder: setup -45.5 ps at SS in the register read-back decode, hold -1.7 ps at FF, three pins 3.6 ps over the slew limit; gatesim, power, IR, parasitics and clocks passed. Run lane-signoff-2 is the full sign-off run of record on that database after one eco round on the sign-off command's own parasitics (133 cells resized, added or moved, routed again without a violation): 24 checks pass; the only timing miss is 0.9 ps of setup at SS on the core_rst_n input (flow_to_gds.rst). Its database was built before the level-settings change of commit 6860984, and the lane has not been rebuilt from a clean checkout at that commit.
+
+Runs top-cts-1 and top-cts-2 are the top on the grown die (305.64 x 183.6 um). Their hold is the flow's estimate after repair, the TNS sums every group including the flow-only scan paths, and the overflow is that of a three-round global route probe: of top-cts-1's tree database, and of top-cts-2's placed database (run top-route-probe). Top-cts-1 still had rows in the central column and the frame SRAMs stacked above it; top-cts-2 has no column rows and the SRAMs side by side at the strip's centre.
 
 Records: Sizing the lane (tones.rst), First placement of both levels (first_place.rst), Placement repair and lane views (placement_repair.rst), Top clock tree and global route probe (top_tree_probe.rst), Lane clock tree, routing and first full sign-off (lane_signoff_trial.rst).
