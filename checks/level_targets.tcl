@@ -94,7 +94,7 @@ if {!$cells} {
   cannot_run "no cells in $database"
 }
 
-# region of a lane's core, or of the top's band, column and strip, each the extent of its rows
+# region of a lane's core, or of the top's band and strip (and column, where it has rows), each the extent of its rows
 if {$level eq "drv_lane"} {
   set core [$block getCoreArea]
   set region_area [area $core]
@@ -135,7 +135,11 @@ if {$level eq "drv_lane"} {
   }
   set region_area 0.0
   set region_text ""
+  # the band and the strip must hold rows; the column counts only where rows stand in it
   foreach part {band column strip} {
+    if {$part eq "column" && ![info exists extent($part,x)]} {
+      continue
+    }
     if {![info exists extent($part,x)]} {
       cannot_run "no rows in the $part"
     }
