@@ -58,12 +58,12 @@ eco_inputs = $(common_inputs) flow/repair.tcl flow/eco.tcl flow/window_trim.tcl 
 # with a throwaway tree, so that the top can be placed without routing the lane (CI)
 LANE_VIEWS_FROM ?= routed
 ifeq ($(LANE_VIEWS_FROM),placed)
-views_inputs = $(common_inputs) flow/views_placed.tcl $(constraints)
+views_inputs = $(common_inputs) flow/views_placed.tcl flow/forwarded_arcs.tcl flow/forwarded_arcs.py $(constraints)
 views_follows = $(call sig,drv_lane,dpl)
 views_source = build/drv_lane/6_dpl.odb
 views_script = views_placed
 else
-views_inputs = $(common_inputs) flow/views.tcl $(constraints)
+views_inputs = $(common_inputs) flow/views.tcl flow/forwarded_arcs.tcl flow/forwarded_arcs.py $(constraints)
 views_follows = $(call sig,drv_lane,eco)
 views_source = build/drv_lane/10_eco.odb
 views_script = views

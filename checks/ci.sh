@@ -30,6 +30,7 @@ function_checks() {
 }
 
 CHECKS="${CHECKS:-lock,design,bench,coverage,mutants}"
+step "forwarded clock arcs cases" bash checks/forwarded_arcs_cases.sh
 step "drv_lane function" function_checks drv_lane
 step "drv_top function" function_checks drv_top
 step "drv_lane flow to global placement and floorplan targets" make ci-lane-gpl THREADS="$THREADS"

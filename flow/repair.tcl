@@ -21,10 +21,13 @@ proc window_port_names {patterns} {
   return $names
 }
 
+# at the top, the window is a hardened block's own and reaches the pins through port buffers: the walk back
+# from each port stops at the block, and those buffers are held, on the dac bits and on the forwarded clocks alike
 proc hold_window {ports forwarded} {
   set block [ord::get_db_block]
   set cells {}
   set launch_nets {}
+  set block_pins 0
   set ports [window_port_names $ports]
   if {![llength $ports]} {
     return {}
@@ -34,6 +37,7 @@ proc hold_window {ports forwarded} {
     while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
       set inst [[$net getFirstOutput] getInst]
       if {[[$inst getMaster] isBlock]} {
+        incr block_pins
         break
       }
       lappend cells $inst
@@ -44,7 +48,7 @@ proc hold_window {ports forwarded} {
       set net [[lindex [signal_inputs $inst] 0] getNet]
     }
   }
-  if {![llength $launch_nets]} {
+  if {![llength $launch_nets] && !$block_pins} {
     return {}
   }
   foreach launch_net [lsort -unique $launch_nets] {
@@ -52,11 +56,16 @@ proc hold_window {ports forwarded} {
       lappend cells [$iterm getInst]
     }
   }
-  set net [[$block findBTerm $forwarded] getNet]
-  while {$net ni $launch_nets && [$net getFirstOutput] ne "NULL"} {
-    set inst [[$net getFirstOutput] getInst]
-    lappend cells $inst
-    set net [[lindex [signal_inputs $inst] 0] getNet]
+  foreach name [window_port_names $forwarded] {
+    set net [[$block findBTerm $name] getNet]
+    while {$net ni $launch_nets && [$net getFirstOutput] ne "NULL"} {
+      set inst [[$net getFirstOutput] getInst]
+      if {[[$inst getMaster] isBlock]} {
+        break
+      }
+      lappend cells $inst
+      set net [[lindex [signal_inputs $inst] 0] getNet]
+    }
   }
   set objects {}
   foreach inst [lsort -unique $cells] {

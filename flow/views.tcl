@@ -1,6 +1,8 @@
 source flow/common.tcl
 settings layers
 
+source flow/forwarded_arcs.tcl
+
 # one corner a session, because with several loaded every view gets the slow corner's clock to output;
 # the session without a corner writes the abstract and the slow view, then starts the other two
 set corner [expr {[info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : "SS"}]
@@ -22,6 +24,7 @@ write_spef $out_dir/views/$design.$role.spef
 read_spef $out_dir/views/$design.$role.spef
 
 write_timing_model -library_name ${design}_$role -cell_name $design $out_dir/views/${design}_$role.lib
+forwarded_arcs $out_dir/views/${design}_$role.lib
 if {[info exists ::env(VIEW_CORNER)]} {
   exit
 }

@@ -1,6 +1,8 @@
 source flow/common.tcl
 settings layers
 
+source flow/forwarded_arcs.tcl
+
 read_kit SS
 read_db $out_dir/6_dpl.odb
 # the constraints' own switch for views: no port drivers, fclk as a plain output
@@ -21,3 +23,4 @@ clock_tree_synthesis -root_buf BUFx4_ASAP7_75t_R -buf_list BUFx4_ASAP7_75t_R -si
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 write_timing_model -library_name ${design}_placed_ss -cell_name $design $out_dir/views/$design.lib
+forwarded_arcs $out_dir/views/$design.lib
