@@ -149,5 +149,9 @@ signoff/drv_top.sources.toml: build/drv_top/3_pdn.odb flow/power_sources.tcl flo
 	ODB=$< TOML=$@ $(OPENROAD) -no_init -exit flow/power_sources.tcl
 
 # routing layers of the lane's GDS, committed under runs/
-picture-routed: build/drv_lane/final.gds
-	$${PYTHON_EXE:-python3} flow/picture_gds.py build/drv_lane/final.gds runs/drv_lane_routed.png 480
+# layout picture of a level's GDS as it stands, committed under runs/; it builds nothing first
+PICTURE_ROUTED_LEVEL ?= drv_lane
+PICTURE_ROUTED_WIDTH ?= $(if $(filter drv_top,$(PICTURE_ROUTED_LEVEL)),800,480)
+picture-routed:
+	test -f build/$(PICTURE_ROUTED_LEVEL)/final.gds
+	$${PYTHON_EXE:-python3} flow/picture_gds.py build/$(PICTURE_ROUTED_LEVEL)/final.gds runs/$(PICTURE_ROUTED_LEVEL)_routed.png $(PICTURE_ROUTED_WIDTH)
