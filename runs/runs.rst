@@ -25,6 +25,11 @@ lane-flow-route           (note)    drv_lane  sign-off       -45.5        -380 S
 lane-signoff-2            6860984   drv_lane  sign-off       -0.9         -0.9 SS        +4.3   0           0     7,593 region
 top-cts-1                 (note)    drv_top   clock tree     -131.0 core  -132,599 all   -151.6 22,970      n/a   21,808 region
 top-cts-2                 6860984   drv_top   clock tree     +3.7 core    -149,278 all   +3.0   18,771      n/a   20,186 region
+top-route-0               (note)    drv_top   global route   -39.3 core   -149,340 all   -19.4  0           n/a   20,186 region
+lane-signoff-3            (note)    drv_lane  sign-off       -0.9         -0.9 SS        +4.3   0           0     7,593 region
+top-route-1               4a65feb   drv_top   detailed route -3.1 core    -1,044 all     +4.4   0           0     20,186 region
+top-signoff-1             4a65feb   drv_top   sign-off       -93.5        -14,740 SS     -83.4  0           0     20,186 region
+flat-timing-1             4a65feb   block     sign-off, flat -122.7       -15,190 SS     -84.2  n/a         n/a   n/a
 ========================= ========= ========= ============== ============ ============== ====== =========== ===== ============
 
 The two sizing runs were made on the lane RTL as it stood just before commit 8d7343f, which committed it with the TONES default that they decided. Their only difference is the TONES value.
@@ -45,4 +50,6 @@ Run lane-flow-route is the flow's own clock tree, global route, detailed route a
 
 Runs top-cts-1 and top-cts-2 are the top on the grown die (305.64 x 183.6 um). Their hold is the flow's estimate after repair, the TNS sums every group including the flow-only scan paths, and the overflow is that of a three-round global route probe: of top-cts-1's tree database, and of top-cts-2's placed database (run top-route-probe). Top-cts-1 still had rows in the central column and the frame SRAMs stacked above it; top-cts-2 has no column rows and the SRAMs side by side at the strip's centre.
 
-Records: Sizing the lane (tones.rst), First placement of both levels (first_place.rst), Placement repair and lane views (placement_repair.rst), Top clock tree and global route probe (top_tree_probe.rst), Lane clock tree, routing and first full sign-off (lane_signoff_trial.rst).
+Runs top-route-0 and top-route-1 are the top with the frame SRAMs at the strip's west end (commit 6a63ac5's floorplan). Top-route-0's slack is the flow's after the repair that follows global route, before the lane's fclk arcs were rewritten: core_clk -39.3 ps, while the dac window read -577.5 ps through the faulty arcs and is left out. Top-route-1's slack and hold are the flow's at the same point on the rewritten views, its TNS sums every group including the flow-only scan outputs, and its DRC is the detailed router's count. Top-signoff-1 is the sign-off command's run of record on top-route-1's final stage (no eco): setup at SS in func, TNS the sum over the 678 missing endpoints, hold the worst over every mode and corner (shift-mode output hold on cfg_rdata); DRC passed. Lane-signoff-3 is the sign-off run of record on the lane database of lane-signoff-2 with views written again. Flat-timing-1 is the project's flat timing of both levels' sign-off runs, func setup at SS and shift hold at SS (top_route.rst).
+
+Records: Sizing the lane (tones.rst), First placement of both levels (first_place.rst), Placement repair and lane views (placement_repair.rst), Top clock tree and global route probe (top_tree_probe.rst), Lane clock tree, routing and first full sign-off (lane_signoff_trial.rst), Flow to GDS and the top's routing probes (flow_to_gds.rst), The top routed, its first sign-off run and flat timing (top_route.rst).
