@@ -72,7 +72,7 @@ Flat-timing-1 and the level targets
     FAIL shift SS hold: WNS -84.2 ps, TNS -2273.0 ps, 40 endpoints below zero
     PASS func SS latency: 13.9561 ns at the pins (at most 16.9416), bench 13.6286 ns plus 327.5 ps
 
-Lanes 1 to 3 read as lane 0 within 0.2 ps. Credited for the shared lclk path, the window at the top pins is +1.1 ps setup and -1.0 to -1.2 ps hold at SS, and met at TT and FF.
+Lanes 1 to 3 read as lane 0 within 0.2 ps. The check's bad inputs on the same runs (``make check-flat-timing-cases``, func at SS): the lane left as a box, a cut SPEF and a skewed lclk each fail their item as they must; the late-fclk case cannot be judged, since the item it breaks (window0_hold) already fails on the design's own data, and the harness reports that it proves nothing. Credited for the shared lclk path, the window at the top pins is +1.1 ps setup and -1.0 to -1.2 ps hold at SS, and met at TT and FF.
 
 ``make check-level-targets`` on both levels' routed databases (checks/level_targets.sh, run level-targets-1): lane utilization 58.2% at the start, 63.5% routed, SLVT 24.1% (lane), 8.9% (top), 19.8% (block); top utilization of band and strip 34.3% at the start and 40.0% routed against 52% (miss, listed under top_die); channels 8.64 um, and 15.12 um between lanes 1 and 2 where the column, now plain, counts as a channel (miss, channel_column).
 
