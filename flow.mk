@@ -46,13 +46,13 @@ floorplan_inputs = $(common_inputs) flow/floorplan_$(LEVEL_$(1)).tcl flow/settin
   $(wildcard flow/pins/*) $(constraints)
 pdn_inputs = $(common_inputs) flow/pdn_$(LEVEL_$(1)).tcl $(wildcard flow/pdn_$(LEVEL_$(1))_grid.tcl) flow/settings/pdn.tcl flow/settings/floorplan.tcl 
 scan_inputs = $(common_inputs) flow/scan.tcl
-gpl_inputs = $(common_inputs) flow/place.tcl flow/scan_stitch.tcl flow/settings/place.tcl flow/settings/layers.tcl $(constraints)
-dpl_inputs = $(common_inputs) flow/detail_place.tcl flow/settings/layers.tcl $(constraints)
-cts_inputs = $(common_inputs) flow/repair.tcl flow/cts.tcl flow/fclk_window.tcl flow/settings/cts.tcl flow/settings/layers.tcl $(constraints)
-grt_inputs = $(common_inputs) flow/repair.tcl flow/global_route.tcl flow/settings/route.tcl flow/settings/layers.tcl $(constraints)
+gpl_inputs = $(common_inputs) flow/repair.tcl flow/settings/synth.tcl flow/place.tcl flow/scan_stitch.tcl flow/settings/place.tcl flow/settings/layers.tcl $(constraints)
+dpl_inputs = $(common_inputs) flow/repair.tcl flow/settings/synth.tcl flow/detail_place.tcl flow/settings/layers.tcl $(constraints)
+cts_inputs = $(common_inputs) flow/repair.tcl flow/settings/synth.tcl flow/cts.tcl flow/fclk_window.tcl flow/settings/cts.tcl flow/settings/layers.tcl $(constraints)
+grt_inputs = $(common_inputs) flow/repair.tcl flow/settings/synth.tcl flow/global_route.tcl flow/settings/route.tcl flow/settings/layers.tcl $(constraints)
 drt_inputs = $(common_inputs) flow/detail_route.tcl flow/settings/route.tcl flow/settings/layers.tcl
 final_inputs = $(common_inputs) flow/final.tcl flow/gds.py flow/settings/final.tcl
-eco_inputs = $(common_inputs) flow/repair.tcl flow/eco.tcl flow/extract.tcl flow/window_trim.tcl flow/final.tcl flow/gds.py flow/settings/final.tcl \
+eco_inputs = $(common_inputs) flow/repair.tcl flow/settings/synth.tcl flow/eco.tcl flow/extract.tcl flow/window_trim.tcl flow/final.tcl flow/gds.py flow/settings/final.tcl \
   flow/settings/cts.tcl flow/settings/route.tcl flow/settings/eco.tcl flow/settings/layers.tcl $(constraints) ECO_PARASITICS=$(ECO_PARASITICS_$(1))
 # the lane's views come from its routed database; LANE_VIEWS_FROM=placed writes them from the placed lane
 # with a throwaway tree, so that the top can be placed without routing the lane (CI)

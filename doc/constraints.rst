@@ -77,8 +77,10 @@ every data port, ``scan_in``, ``scan_out``, ``fclkN``      shift  scan_clk     2
 ========================================================== ============ ============ ==================
 Ports of drv_lane                                          Mode         Clock        Budget (ps)
 ========================================================== ============ ============ ==================
-``core_rst_n``, ``st_*``, ``ctl_valid``, ``ctl_write``,    func, shift  core_clk or  input 560
+``st_*``, ``ctl_valid``, ``ctl_write``,                    func, shift  core_clk or  input 560
 ``ctl_addr``, ``ctl_wdata``                                             scan_clk
+``core_rst_n``                                             func, shift  core_clk or  input 460
+                                                                        scan_clk
 ``ctl_done``, ``ctl_rdata``, ``stat_active``,              func, shift  core_clk or  output 560
 ``stat_error``                                                          scan_clk
 ``dac_data``, ``dac_valid``                                func         fclk fall    output -50 max, +50 min
@@ -121,6 +123,8 @@ margin                                         195          137
 ============================================== ============ ============
 
 The whole path needs about 610 ps of the period at the slow corner, so the split leaves over 300 ps. The lane keeps the larger share of the margin because its internal insertion of 250 ps is a plan figure. For hold, the lane assumes that an input holds until its mean clock arrival, and that the top takes an output no earlier. The top meets that assumption through the lane's timing views, with its own hold repair where its registers are clocked early.
+
+``core_rst_n`` has a budget of 460 ps, the top's half of the input path above rounded up, because it also enters the lane's bound on its crossing into ``lclk`` (one core period, ``-ignore_clock_latency``). That bound keeps the latency of the mean-arrival reference (about 290 ps at SS), so at 560 ps the lane had 60 ps left for its 79 ps path to the synchronizer and missed by 1.3 ps at SS. The top drives ``core_rst_n`` from one register, its reset synchronizer's last stage, through buffers alone.
 
 At the top the boundary is timed whole, through the lane's Liberty views, so ``drv_top.tcl`` puts no budget on the lane's pins.
 

@@ -360,7 +360,7 @@ set window_objects [hold_window $window_ports $forwarded_port]
 # repair, setup then hold
 set_repair_cells
 repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $cts_hold_margin
+repair_hold -hold_margin $cts_hold_margin
 
 # the few endpoints that repair leaves, often on a net whose other load has no slack to give:
 # for hold a delay cell right at the pin, for setup a repeater halfway along the pin's wire,
@@ -431,7 +431,7 @@ foreach name [failing_ends max 0] {
 foreach name [failing_ends min 0] {
   mend $name min $hold_mend_cells $cts_hold_margin
 }
-repair_timing -hold -hold_margin $cts_hold_margin
+repair_hold -hold_margin $cts_hold_margin
 release_window $window_objects
 
 # legal placement

@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/repair.tcl
 settings layers
 
 read_kit SS
@@ -7,7 +8,8 @@ read_constraints $::env(SDC)
 source $platform/setRC.tcl
 set_routing_layers -signal [join $signal_layers($design) -] -clock [join $clock_layers($design) -]
 
-# slew, capacitance and fanout, the scan enable's tree included
+# slew, capacitance and fanout, the scan enable's tree included, with synthesis's cells
+set_repair_cells
 estimate_parasitics -placement
 repair_design
 

@@ -164,7 +164,7 @@ set_global_routing_layer_adjustment $signal_range $route_adjustment
 global_route -start_incremental
 repair_design -slew_margin $eco_slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_hold -hold_margin $eco_hold_margin
 
 # the cells that repair left as they were are locked while the new and resized ones are legalized, so
 # that only those move and the routes of the rest stand

@@ -30,7 +30,7 @@ detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $route_hold_margin
+repair_hold -hold_margin $route_hold_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/repair.tcl
 settings layers
 settings place
 
@@ -23,7 +24,9 @@ connect_supplies
 check_supplies
 check_constraints
 
-# high fanout nets, such as the reset and enable trees of about a thousand flops, buffered before timing is judged
+# high fanout nets, such as the reset and enable trees of about a thousand flops, buffered before timing is judged,
+# with synthesis's cells
+set_repair_cells
 estimate_parasitics -placement
 repair_design
 

@@ -92,11 +92,18 @@ proc release_window {objects} {
   }
 }
 
-# repair keeps to synthesis's cells, and hold buffers may also be the kit's delay cells
+# repair keeps to synthesis's cells, which leave out the kit's delay cells (HB*, under *xp*)
 proc set_repair_cells {} {
   source flow/settings/synth.tcl
   set_dont_use [get_lib_cells [lmap pattern $dont_use_cells {string cat */ $pattern}]]
+}
+
+# hold repair alone may also use the delay cells; allowed for every repair, they became repeaters on long
+# wires (143 HB1xp67 in the top's routed netlist, one driving 35 fF at 845 ps slew on the worst setup path)
+proc repair_hold {args} {
   unset_dont_use [get_lib_cells */HB*]
+  repair_timing -hold {*}$args
+  set_dont_use [get_lib_cells */HB*]
 }
 
 # worst setup and hold slack and setup TNS at each corner, the window's ports aside once they are held

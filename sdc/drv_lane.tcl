@@ -78,13 +78,19 @@ source /opt/signoff/sdc.tcl
 # the north edge is timed against core_clk, or against scan_clk while shifting
 set core_clocks [dict get {func core_clk shift scan_clk flow {core_clk scan_clk}} $timing_mode]
 
-# north edge budgets, counted from the mean clock arrival at the lane's registers
-set north_inputs [get_ports {core_rst_n st_* ctl_valid ctl_write ctl_addr[*] ctl_wdata[*]}]
+# north edge budgets, counted from the mean clock arrival at the lane's registers; core_rst_n has a budget of
+# its own, the top's half of the input path as estimated in the constraints reference (455 ps), since it
+# also enters the crossing bound below, which keeps the reference's latency despite -ignore_clock_latency:
+# with 560 ps the lane had 60 ps for its 79 ps path into u_core_reset_to_dac (setup -1.3 ps at SS)
+set north_inputs [get_ports {st_* ctl_valid ctl_write ctl_addr[*] ctl_wdata[*]}]
 set north_outputs [get_ports {ctl_done ctl_rdata[*] stat_active[*] stat_error}]
+set reset_input [get_ports core_rst_n]
 foreach clock $core_clocks {
   set reference [at_mean_arrival $clock]
   set_input_delay {*}$reference -max 560 -add_delay $north_inputs
   set_input_delay {*}$reference -min 0 -add_delay $north_inputs
+  set_input_delay {*}$reference -max 460 -add_delay $reset_input
+  set_input_delay {*}$reference -min 0 -add_delay $reset_input
   set_output_delay {*}$reference -max 560 -add_delay $north_outputs
   set_output_delay {*}$reference -min 0 -add_delay $north_outputs
 }

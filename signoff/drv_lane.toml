@@ -21,8 +21,13 @@ sdc = ["sdc/drv_lane.shift.sdc"]
 
 # north edge, the lane's share of one core period at the boundary with the top
 [[timing.port]]
-name = ["core_rst_n", "st_*", "ctl_valid", "ctl_write", "ctl_addr", "ctl_wdata"]
+name = ["st_*", "ctl_valid", "ctl_write", "ctl_addr", "ctl_wdata"]
 input_ns = [0.0, 0.56]
+
+# the core reset, whose budget also enters its crossing bound into lclk
+[[timing.port]]
+name = ["core_rst_n"]
+input_ns = [0.0, 0.46]
 
 [[timing.port]]
 name = ["ctl_done", "ctl_rdata", "stat_active", "stat_error"]
