@@ -206,9 +206,18 @@ proc tree_leaves {root} {
   }
   return $leaves
 }
+# each memory gets a buffer of its own beside that leaf, on the leaf's input: a memory's clock pins are
+# 25 fF each, and two of them on a register leaf left its registers at 74 ps of clock slew at TT against 60
+# (run top-signoff-2)
+set macro_pins {}
+set macro_count 0
 foreach entry $macro_clock_pins {
   lassign $entry iterm root
-  lassign [[$iterm getInst] getLocation] x y
+  dict lappend macro_pins [list [$iterm getInst] $root] $iterm
+}
+dict for {key iterms} $macro_pins {
+  lassign $key inst root
+  lassign [$inst getLocation] x y
   set best ""
   set best_distance inf
   foreach leaf [tree_leaves $root] {
@@ -220,10 +229,19 @@ foreach entry $macro_clock_pins {
     }
   }
   if {$best eq ""} {
-    fail "no register tree below [$root getName] for [[$iterm getInst] getName]"
+    fail "no register tree below [$root getName] for [$inst getName]"
   }
-  $iterm connect [[$best findITerm Y] getNet]
-  puts "[[$iterm getInst] getName] clocked from [$best getName]"
+  set buffer [odb::dbInst_create $block [$db findMaster $clock_buffer] clkbuf_macro_[incr macro_count]]
+  set net [odb::dbNet_create $block [$buffer getName]_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  $buffer setLocation {*}[$best getLocation]
+  $buffer setPlacementStatus PLACED
+  puts "[$inst getName] clocked from [$buffer getName], beside [$best getName]"
 }
 connect_supplies
 

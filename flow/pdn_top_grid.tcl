@@ -16,8 +16,10 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch $upper_cut_pitch
 add_pdn_connect -grid top -layers {M7 M8} -cut_pitch $upper_cut_pitch
 
 # lanes: the top's M7 lands on their M6 supply pins; the halo keeps the top's own M5 and
-# M6 straps off the lanes
-set halo [list $lane_halo $lane_halo $lane_halo $lane_halo]
+# M6 straps off the lanes, and is half the gap between a lane and the rows beside it: at the full gap
+# the straps ended above the strip's lowest rail, a VSS rail that then had no via along the whole
+# strip (3.89% drop at sign-off, run top-signoff-2)
+set halo [lrepeat 4 [expr {$lane_halo / 2}]]
 define_pdn_grid -name lane -macro -cells drv_lane -voltage_domains CORE -halo $halo
 add_pdn_connect -grid lane -layers {M6 M7} -cut_pitch $upper_cut_pitch
 
