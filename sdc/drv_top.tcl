@@ -139,10 +139,11 @@ if {$timing_mode ne "func"} {
     lappend shift_inputs {*}$command_inputs {*}$register_inputs
     lappend shift_outputs {*}$command_outputs {*}$register_outputs {*}$dac_outputs {*}[get_ports {fclk*}]
   } else {
-    # the flow also holds the command and register outputs against scan_clk, as shift mode does, so that
-    # hold repair pads them: their registers sit early on the scan_clk tree (shift output hold -83.4 ps on
-    # cfg_rdata in run top-signoff-1); the dac outputs keep the window's own shift delay
-    lappend shift_inputs {*}[get_ports scan_en]
+    # the flow also holds the command and register ports against scan_clk, as shift mode does, so that
+    # hold repair pads them: their registers sit early or late on the scan_clk tree (shift output hold
+    # -83.4 ps on cfg_rdata in run top-signoff-1, input hold -4.8 ps from cmd_data in top-signoff-2); the
+    # dac outputs keep the window's own shift delay
+    lappend shift_inputs {*}[get_ports scan_en] {*}$command_inputs {*}$register_inputs
     lappend shift_outputs {*}$command_outputs {*}$register_outputs
   }
   set_input_delay {*}$scan_reference -max 2000 -add_delay $shift_inputs
