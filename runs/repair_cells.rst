@@ -1,0 +1,30 @@
+Repair cells, the eco's parasitics, the strip's lowest rail and the memories' clock
+==================================================================================
+
+Diagnosis of top-signoff-2 and lane-signoff-4
+---------------------------------------------
+
+Setup, slew and capacitance at the top. The worst setup path of top-signoff-2 (-645.9 ps at SS) runs from the reset fan-out to ``gen_dispatch[0].u_dispatch.st_phase[18]`` through ``wire4121``, an HB1xp67 delay cell that drives 100 um of wire (35.1 fF) at 845 ps of slew. Counting the repeaters by stage on the stage databases: the global route database held 34 HB1xp67 repeaters (``wire*``, ``load_slew*``, ``split*``, ``rebuffer*``), the eco database 143, and ``wire4121`` is absent from the first and present in the second. Two faults made them:
+
+- flow/repair.tcl allowed the kit's delay cells (HB*) for every repair, where only hold repair needs them, and the placement stages set no dont-use list at all.
+- The eco's repairs ran without estimated parasitics. Its log shows ``EST-0027 no estimated parasitics. Using wire load models.`` before repair_design, so each net that repair made or changed had no wire, and repair took the weakest buffer for 100 um runs. The eco's own report after repair therefore did not show the miss that sign-off read.
+
+Fixes (commits 9589971 and e2f1173): repair keeps to synthesis's cells in every stage, the delay cells are allowed only around hold repair (``repair_hold``), and the eco makes placement estimates before it reads the extracted parasitics. On the top's eco database, two sessions, one with the extracted parasitics alone and one with placement estimates first, read the same capacitance on ``wire4121``'s and ``wire4244``'s nets (35.05-35.15 fF, 44.56-44.84 fF) and the same worst slack (-645.87 ps setup, -136.68 ps hold in the flow constraints), so the extracted values replace the estimates on every net they hold.
+
+VSS drop at the top. Every node above 5 mV of VSS drop in top-signoff-2 (2,180 of them) lies on one row line, y = 119.34 um, from x = 0.9 to 304.7 um: the strip's lowest rail. On the pdn database the top's VSS M5 straps began at y = 119.857 um and VDD's at 119.587 um, and the VSS rail at 119.34 um had no via in x = 100 to 140 um (VDD rails there had 54). The lanes' macro grid halo (0.54 um) equals the gap between a lane and the strip's first row, so pdngen cut the straps at the rail and trimmed them back to their last via above it. With half the halo (flow/pdn_top_grid.tcl), the VSS straps begin at 119.317 um and the same span has 54 vias on that rail. The placed-top probe of the last session (flow/ir_probe.tcl) did not show this node.
+
+Clock slew at the top. The 8 registers over the 60 ps limit at TT in top-signoff-2 share the leaf ``clknet_leaf_65_clk`` with the lookup frame SRAM's ``rclk`` and ``wclk``, which the tree stage hung on the nearest register leaf. In the TT SPEF that leaf has 6.5 fF of wire, 19 registers and a dummy load; the two SRAM pins are 25 fF each (Liberty). Each memory now gets its own clock buffer, driven from the leaf buffer's input and placed beside it (flow/cts.tcl).
+
+Shift-mode hold at the top (-4.8 ps from ``cmd_data`` into ``u_intake``). The flow constraints held only the command and register outputs against scan_clk; the command and register inputs now are held too, so that hold repair pads them (sdc/drv_top.tcl).
+
+The lane's core_rst_n bound (-1.3 ps at SS). Its cause is in rebuild.rst. ``core_rst_n`` now has a 460 ps budget of its own, the top's half of the input path in the constraints reference's estimate (455 ps) rounded up; the command and register inputs keep 560 ps (sdc/drv_lane.tcl, signoff/drv_lane.toml).
+
+Top-trial-6: the top's tree and global route on the fixes, on the old lane views
+--------------------------------------------------------------------------------
+
+The top was placed by make at commit 20521ad (the fixes above but the eco's) with the lane's views of lane-signoff-4, and flow/cts.tcl and flow/global_route.tcl then ran on it in a scratch folder (6 threads): tree 281 s, global route 1,238 s. Figures are the flow's own, placement parasitics after the tree and global-route parasitics after global route.
+
+- Tree: both frame SRAMs on buffers of their own (``clkbuf_macro_1`` beside ``clkbuf_leaf_65_clk``, ``clkbuf_macro_2`` beside ``clkbuf_leaf_17_clk``); after repair core_clk +7.35 ps at SS (``gen_queue[3].u_start_queue.slot_time[0][38]``), against +6.41 ps in top-route-2's tree stage.
+- Global route: no overflow (M2 49.3%, M4 49.3%, M6 48.0% of their tracks), 828,320 um. Repair then inserted 1,947 buffers in 912 nets for slew and capacitance, none of them a delay cell (0 HB1xp67 repeaters on the database, against 34 in top-route-2's). After repair core_clk +1.26 ps setup at SS on ``u_intake.i0_data[127]`` and -0.68 ps hold on ``u_intake.i0_data[123]``: the command inputs are now padded for shift hold and meet core_clk setup by little.
+
+The scan_clk group's worst setup (-516 ps at ``scan_out[13]``) is the flow constraints' own scan_en to scan_out path, which the sign-off modes hold by case analysis; it is left out here as in the earlier runs.
