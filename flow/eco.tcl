@@ -28,18 +28,12 @@ proc read_parasitics {pattern} {
     read_spef -corner $role [string map [list CORNER $corner] $pattern]
   }
 }
-# placement estimates first, which the extracted parasitics then replace on every net they hold: the nets
-# that repair makes or changes are estimated again from placement, where without an estimate they had none
-# (EST-0027, wire load models), so that repair took its weakest cells as repeaters on long wires (a delay
-# cell drove 100 um and 35 fF at 845 ps of slew on the top's worst path in run top-signoff-2); on the top's
-# eco database both ways gave the same nets' capacitance and the same slack
-source $platform/setRC.tcl
-set_routing_layers -signal [join $signal_layers($design) -] -clock [join $clock_layers($design) -]
-estimate_parasitics -placement
 read_parasitics $spef_pattern
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_routing_layers -signal [join $signal_layers($design) -] -clock [join $clock_layers($design) -]
 puts "before the eco"
 report_corner_slack
 
@@ -168,6 +162,13 @@ remove_fillers
 set signal_range [join $signal_layers($design) -]
 set_global_routing_layer_adjustment $signal_range $route_adjustment
 global_route -start_incremental
+# placement estimates, which the extracted parasitics then replace on every net they hold: the nets that
+# repair makes or changes are estimated again from placement, where without an estimate they had no wire
+# (EST-0027, wire load models), so that repair took its weakest cells as repeaters on long wires (a delay
+# cell drove 100 um and 35 fF at 845 ps of slew on the top's worst path in run top-signoff-2); estimates
+# made before the incremental global route stop repair with EST-0104
+estimate_parasitics -placement
+read_parasitics $spef_pattern
 repair_design -slew_margin $eco_slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 repair_hold -hold_margin $eco_hold_margin

@@ -1,6 +1,7 @@
-# the top's detailed route on eight threads: about 50,000 cells and four lane abstracts; on six it took
-# 5,590 s at a peak of 24.8 GB (run top-route-1), and the machine has 47 GB
-set route_threads 8
+# the top's detailed route on twelve threads: about 50,000 cells and four lane abstracts; on six it took
+# 5,590 s at a peak of 24.8 GB (run top-route-1), on eight 4,170 s at 26 GB (run top-route-2), and the
+# machine has 47 GB and 15 cores
+set route_threads 12
 
 # the top's global route keeps 15% of each layer's tracks in reserve where the lane keeps 25%: the strip's
 # horizontal layers (M2, M4, M6) carry the traffic between its halves, and at 25% the router still
