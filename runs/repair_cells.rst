@@ -28,3 +28,12 @@ The top was placed by make at commit 20521ad (the fixes above but the eco's) wit
 - Global route: no overflow (M2 49.3%, M4 49.3%, M6 48.0% of their tracks), 828,320 um. Repair then inserted 1,947 buffers in 912 nets for slew and capacitance, none of them a delay cell (0 HB1xp67 repeaters on the database, against 34 in top-route-2's). After repair core_clk +1.26 ps setup at SS on ``u_intake.i0_data[127]`` and -0.68 ps hold on ``u_intake.i0_data[123]``: the command inputs are now padded for shift hold and meet core_clk setup by little.
 
 The scan_clk group's worst setup (-516 ps at ``scan_out[13]``) is the flow constraints' own scan_en to scan_out path, which the sign-off modes hold by case analysis; it is left out here as in the earlier runs.
+
+Lane-rebuild-6 and lane-signoff-5: the lane on the fixes
+---------------------------------------------------------
+
+``make THREADS=8 flow-lane`` rebuilt the lane from its floorplan, since its constraints changed (commit 473c1a0): clock tree 1,056 s, global route 775 s (270,458 um, no overflow), detailed route 3,098 s on 4 threads, eco 2,748 s, views 86 s (build/drv_lane/reports/runtime.txt). Two of its runs stopped on the way and were started again: the first was stopped in the tree stage to add the memories' own clock buffers, the second in detailed route to move the eco's estimates, and the eco of the third stopped with ``EST-0104 inconsistent parasitics state`` at repair_design, because the placement estimates had been made before ``global_route -start_incremental``. Three sessions on the lane's final database then compared the orders: estimates before the incremental route stopped as the stage had; estimates after it, with the extracted parasitics read again, repaired 37 nets with 49 buffers and left the worst slack as read from the extracted parasitics alone (-127.13 ps in the flow constraints, before and after). That order is the committed one. No stage input was edited while a make ran.
+
+The envelope SRAM hangs on ``clkbuf_macro_1`` beside ``clkbuf_leaf_27_clk_regs``. After global route the flow read core_clk +7.6 ps and hold +5.0 ps at FF, and core_rst_n's bound +51.2 ps. The eco trimmed the fclk window (63 cells swapped, margin 5.2 ps), repaired setup on 17 register read-back endpoints from -36.0 to +7.35 ps on its own extraction, added 46 hold buffers, and routed 68 changed cells with 0 violations.
+
+Lane-signoff-5 (``signoff run signoff/drv_lane.toml -j 4 --record``): SIGNOFF OPEN, 26 checks passed, the one open item slack. core_rst_n's bound has +73.7 ps. Setup misses by 18.3 ps at SS on 5 register read-back endpoints (``u_regs.addr_q[4]`` to ``u_regs.ctl_rdata[19]``, 32.9 ps in all), paths that the eco had left at +7.35 ps; why sign-off reads them 25 ps worse was not traced. Hold +5.1 ps, power 13.90 mW, static drop 0.209% on VDD and 0.201% on VSS, worst clock slew 30.4 ps at TT, wire 218,371 um (runs/excerpts/lane-signoff-5.txt).
