@@ -36,4 +36,4 @@ Lane-rebuild-6 and lane-signoff-5: the lane on the fixes
 
 The envelope SRAM hangs on ``clkbuf_macro_1`` beside ``clkbuf_leaf_27_clk_regs``. After global route the flow read core_clk +7.6 ps and hold +5.0 ps at FF, and core_rst_n's bound +51.2 ps. The eco trimmed the fclk window (63 cells swapped, margin 5.2 ps), repaired setup on 17 register read-back endpoints from -36.0 to +7.35 ps on its own extraction, added 46 hold buffers, and routed 68 changed cells with 0 violations.
 
-Lane-signoff-5 (``signoff run signoff/drv_lane.toml -j 4 --record``): SIGNOFF OPEN, 26 checks passed, the one open item slack. core_rst_n's bound has +73.7 ps. Setup misses by 18.3 ps at SS on 5 register read-back endpoints (``u_regs.addr_q[4]`` to ``u_regs.ctl_rdata[19]``, 32.9 ps in all), paths that the eco had left at +7.35 ps; why sign-off reads them 25 ps worse was not traced. Hold +5.1 ps, power 13.90 mW, static drop 0.209% on VDD and 0.201% on VSS, worst clock slew 30.4 ps at TT, wire 218,371 um (runs/excerpts/lane-signoff-5.txt).
+Lane-signoff-5 (``signoff run signoff/drv_lane.toml -j 4 --record``): SIGNOFF OPEN, 26 checks passed, the one open item slack. core_rst_n's bound has +73.7 ps. Setup misses by 18.3 ps at SS on 5 register read-back endpoints (``u_regs.addr_q[4]`` to ``u_regs.ctl_rdata[19]``, 32.9 ps in all), paths that the eco had left at +7.35 ps. On the eco's database, with the flow constraints in a session of one corner, the path reads -18.3 ps on the sign-off run's SS parasitics, the same as sign-off, and -11.7 ps on the eco's own extraction, which is of the database before the eco and so leaves its new and changed nets unannotated. The eco judges the nets that it changes by placement estimates and does not time its result after its route, so its +7.35 ps was an estimate that the routed wires did not keep; a second eco round on the sign-off run's parasitics (ECO_PARASITICS) was not run, since it would rebuild the top's tree and routes on new lane views. Hold +5.1 ps, power 13.90 mW, static drop 0.209% on VDD and 0.201% on VSS, worst clock slew 30.4 ps at TT, wire 218,371 um (runs/excerpts/lane-signoff-5.txt).
