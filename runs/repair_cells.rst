@@ -37,3 +37,15 @@ Lane-rebuild-6 and lane-signoff-5: the lane on the fixes
 The envelope SRAM hangs on ``clkbuf_macro_1`` beside ``clkbuf_leaf_27_clk_regs``. After global route the flow read core_clk +7.6 ps and hold +5.0 ps at FF, and core_rst_n's bound +51.2 ps. The eco trimmed the fclk window (63 cells swapped, margin 5.2 ps), repaired setup on 17 register read-back endpoints from -36.0 to +7.35 ps on its own extraction, added 46 hold buffers, and routed 68 changed cells with 0 violations.
 
 Lane-signoff-5 (``signoff run signoff/drv_lane.toml -j 4 --record``): SIGNOFF OPEN, 26 checks passed, the one open item slack. core_rst_n's bound has +73.7 ps. Setup misses by 18.3 ps at SS on 5 register read-back endpoints (``u_regs.addr_q[4]`` to ``u_regs.ctl_rdata[19]``, 32.9 ps in all), paths that the eco had left at +7.35 ps. On the eco's database, with the flow constraints in a session of one corner, the path reads -18.3 ps on the sign-off run's SS parasitics, the same as sign-off, and -11.7 ps on the eco's own extraction, which is of the database before the eco and so leaves its new and changed nets unannotated. The eco judges the nets that it changes by placement estimates and does not time its result after its route, so its +7.35 ps was an estimate that the routed wires did not keep; a second eco round on the sign-off run's parasitics (ECO_PARASITICS) was not run, since it would rebuild the top's tree and routes on new lane views. Hold +5.1 ps, power 13.90 mW, static drop 0.209% on VDD and 0.201% on VSS, worst clock slew 30.4 ps at TT, wire 218,371 um (runs/excerpts/lane-signoff-5.txt).
+
+Top-route-3: the top on the rebuilt lane's views
+-------------------------------------------------
+
+``make THREADS=12 flow-top`` on lane-rebuild-6's views (commit 473c1a0). The lane's abstract had changed, so the top ran from its floorplan: tree 233 s, global route 927 s, detailed route 2,885 s on 12 threads (peak 27.9 GB), final 116 s (build/drv_top/reports/runtime.txt).
+
+- Tree: both frame SRAMs on buffers of their own, as in top-trial-6.
+- Global route: no overflow, 827,651 um; after its repair core_clk +0.89 ps setup at SS (``u_intake.i0_data[101]``) and hold met (+5.09 ps), the flow's figures on global-route parasitics.
+- Detailed route: 0 violations after its 7th iteration.
+- Eco: stopped in setup repair with ``GRT-0703 No segment was found in the routing that connects to the pin position``, after slew repair (177 buffers in 190 nets), before which it read -490.9 ps setup at SS in the flow constraints (the scan_out paths of the flow mode) and 295 endpoints to repair. A first guess blamed the three command-port registers that it had moved to ``clknet_leaf_448_clk`` before repair; with the moves after repair (``make -o build/drv_lane/views/drv_lane.lef``, so that the lane's eco, which moves none, was not run again) it stopped at the same point with the same error, so that guess was wrong and its commit was reverted. The stop comes with the placement estimates that commit 473c1a0 makes after ``global_route -start_incremental``: the lane's eco ran to its end with them, the top's does not, and the cause in the router was not found.
+
+The top therefore has no eco database and no sign-off run on these fixes. Its figures in signoff/pending and README remain those of top-signoff-2, on the database before the fixes. Next steps: time the top's final database (``build/drv_top/final.odb``, routed with 0 violations) with the sign-off command, and make the eco's estimates work at the top or go back to reading the extracted parasitics alone with the delay cells barred.
