@@ -146,6 +146,10 @@ proc balance_port_registers {clock patterns limit} {
   }
   return [lsort -unique $moved]
 }
+set clock_nets_moved {}
+dict for {clock patterns} $eco_port_registers {
+  lappend clock_nets_moved {*}[balance_port_registers $clock $patterns [expr {$eco_port_skew * 1e-12}]]
+}
 
 # setup and hold on the extracted parasitics; only the nets that repair touched are routed again
 set window_objects [hold_window $window_ports $forwarded_port]
@@ -168,14 +172,6 @@ read_parasitics $spef_pattern
 repair_design -slew_margin $eco_slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 repair_hold -hold_margin $eco_hold_margin
-
-# the port registers move after repair: a register moved before it left its new leaf's routes short of its
-# pin, and repair, which asks the incremental global route for the nets it changes, stopped on them with
-# GRT-0703 (the top, at commit 473c1a0); repair therefore does not see the moved registers' new arrivals
-set clock_nets_moved {}
-dict for {clock patterns} $eco_port_registers {
-  lappend clock_nets_moved {*}[balance_port_registers $clock $patterns [expr {$eco_port_skew * 1e-12}]]
-}
 
 # the cells that repair left as they were are locked while the new and resized ones are legalized, so
 # that only those move and the routes of the rest stand
