@@ -36,6 +36,9 @@ ir-probe-g5               eaee9f6   drv_top   detailed place n/a          n/a   
 top-route-2               fed0b20   drv_top   eco, routed    +8.8 core    n/a            +14.9  0           0     20,186 region
 top-signoff-2             fed0b20   drv_top   sign-off       -645.9       -67,090 SS     -4.8   0           0     20,186 region
 flat-timing-2             fed0b20   block     sign-off, flat -645.9       -67,571 SS     -5.8   n/a         n/a   n/a
+top-trial-6               20521ad   drv_top   global route   +1.26 core   n/a            -0.7   0           n/a   20,186 region
+lane-signoff-5            473c1a0   drv_lane  sign-off       -18.3        -32.9 SS       +5.1   0           0     7,593 region
+top-route-3               473c1a0   drv_top   detailed route +0.89 core   n/a            +5.1   0           0     20,186 region
 ========================= ========= ========= ============== ============ ============== ====== =========== ===== ============
 
 The two sizing runs were made on the lane RTL as it stood just before commit 8d7343f, which committed it with the TONES default that they decided. Their only difference is the TONES value.
@@ -62,4 +65,6 @@ Lane-signoff-4 is the sign-off run of record on the lane rebuilt by ``make flow-
 
 Top-route-2 is ``make flow-top`` on the rebuilt lane's views with the new grid, repair margins and eco stage: its slack and hold are the flow's after global route and its repair, its DRC the eco route's count. Top-signoff-2 is the sign-off command's run of record on its eco database: SIGNOFF OPEN with 24 checks passed, DRC, LVS, routing, gatesim, power (96.74 mW) and constraints among them; setup at SS in func, TNS the sum over the 631 missing endpoints, hold the worst over every mode and corner (shift-mode hold on cmd_data). Port skew and VDD's drop now pass; setup, slew and capacitance are worse, from repeaters that repair made of delay cells (rebuild.rst).
 
-Records: Sizing the lane (tones.rst), First placement of both levels (first_place.rst), Placement repair and lane views (placement_repair.rst), Top clock tree and global route probe (top_tree_probe.rst), Lane clock tree, routing and first full sign-off (lane_signoff_trial.rst), Flow to GDS and the top's routing probes (flow_to_gds.rst), The top routed, its first sign-off run and flat timing (top_route.rst), Rebuild from a clean checkout, the top's grid and the eco stage (rebuild.rst).
+Top-trial-6 is the top's tree and global route on the repair-cell, grid and clock fixes in a scratch folder, on the old lane views; lane-signoff-5 is the sign-off run of record on the lane rebuilt on those fixes and the core_rst_n budget; top-route-3 is the top rebuilt on its views, whose slack and hold are the flow's after global route and its repair and whose DRC is the detailed router's count; its eco stopped (repair_cells.rst).
+
+Records: Sizing the lane (tones.rst), First placement of both levels (first_place.rst), Placement repair and lane views (placement_repair.rst), Top clock tree and global route probe (top_tree_probe.rst), Lane clock tree, routing and first full sign-off (lane_signoff_trial.rst), Flow to GDS and the top's routing probes (flow_to_gds.rst), The top routed, its first sign-off run and flat timing (top_route.rst), Rebuild from a clean checkout, the top's grid and the eco stage (rebuild.rst), Repair cells, the eco's parasitics, the strip's lowest rail and the memories' clock (repair_cells.rst).
