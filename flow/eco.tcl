@@ -5,23 +5,68 @@ settings cts
 settings route
 settings eco
 
-# parasitics per corner: the sign-off run's where it is named, else extracted here by the same rules
+# The eco runs in rounds, each an OpenROAD session of its own that reads the routed database before it,
+# extracts its parasitics in a further session, repairs on them and routes what changed. The first round
+# repairs the new nets on estimates, which the routed result missed by 19 ps on the lane's register
+# read-back paths (run lane-signoff-5); the next round times that routed result on its own extraction.
+# The input is the detailed route's database, which the eco never overwrites, so that a rerun of this
+# stage starts from the same database as the first run did.
+if {![info exists ::env(ECO_ROUND)]} {
+  set input $out_dir/9_drt.odb
+  for {set round 1} {$round <= $eco_rounds} {incr round} {
+    set output $out_dir/10_eco_round$round.odb
+    set log $out_dir/logs/eco_round$round.log
+    puts "eco round $round: [clock format [clock seconds] -format %T]"
+    if {[catch {exec env ECO_ROUND=$round ECO_INPUT=$input ECO_OUTPUT=$output openroad -no_init -exit \
+                  -threads $::env(THREADS) flow/eco.tcl > $log 2>@1}]} {
+      catch {puts [exec tail -n 20 $log]}
+      fail "eco round $round stopped, see $log"
+    }
+    set handle [open $log]
+    set text [read $handle]
+    close $handle
+    foreach line [split $text "\n"] {
+      if {[regexp {^(eco|slow|fast|typical) } $line]} {
+        puts $line
+      }
+    }
+    set input $output
+    if {![regexp -line {^eco: ([0-9]+) cells added, resized or moved} $text -> changed]} {
+      fail "eco round $round reported no count of changed cells, see $log"
+    }
+    if {$changed == 0} {
+      break
+    }
+  }
+  file copy -force $input $out_dir/10_eco.odb
+
+  # fill, database, DEF, netlist and GDS as in the final stage
+  set log $out_dir/logs/eco_final.log
+  if {[catch {exec env FINAL_SOURCE=$out_dir/10_eco.odb openroad -no_init -exit -threads $::env(THREADS) flow/final.tcl > $log 2>@1}]} {
+    fail "the eco's final step stopped, see $log"
+  }
+  exit
+}
+
+# one round: parasitics per corner, the sign-off run's where they are named (first round only), else
+# extracted from the round's input by the same rules
+set round $::env(ECO_ROUND)
+set input $::env(ECO_INPUT)
 read_kit SS FF
-read_db $out_dir/final.odb
-file copy -force $out_dir/final.odb $out_dir/10_eco_start.odb
+read_db $input
 set spef_dir $out_dir/eco
 file mkdir $spef_dir
-if {[info exists ::env(ECO_PARASITICS)] && $::env(ECO_PARASITICS) ne ""} {
+if {$round == 1 && [info exists ::env(ECO_PARASITICS)] && $::env(ECO_PARASITICS) ne ""} {
   set spef_pattern $::env(ECO_PARASITICS)/CORNER.spef
 } else {
   # extracted in a session of its own: extraction here drops the router's patches, and the eco's detailed
   # route then found hundreds of thousands of violations in a lane where 59 cells had changed
-  set log $out_dir/logs/eco_extract.log
-  if {[catch {exec env ODB=$out_dir/10_eco_start.odb SPEF=$spef_dir/extracted.spef openroad -no_init -exit \
+  set log $out_dir/logs/eco_extract_round$round.log
+  if {[catch {exec env ODB=$input SPEF=$spef_dir/extracted_round$round.spef openroad -no_init -exit \
                 -threads $::env(THREADS) flow/extract.tcl > $log 2>@1}]} {
     fail "the eco's extraction stopped, see $log"
   }
-  set spef_pattern $spef_dir/extracted.spef
+  set spef_pattern $spef_dir/extracted_round$round.spef
 }
 proc read_parasitics {pattern} {
   foreach {corner role} {SS slow FF fast} {
@@ -34,13 +79,13 @@ read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_routing_layers -signal [join $signal_layers($design) -] -clock [join $clock_layers($design) -]
-puts "before the eco"
+puts "eco round $round, before repair"
 report_corner_slack
 
 # the window by threshold flavours, which keep every route
 set window_margin ""
-if {[llength [window_port_names $window_ports]] && [[ord::get_db_block] findBTerm $forwarded_port] ne "NULL"} {
-  set window_margin [trim_window $out_dir/10_eco_start.odb $spef_pattern]
+if {$round == 1 && [llength [window_port_names $window_ports]] && [[ord::get_db_block] findBTerm $forwarded_port] ne "NULL"} {
+  set window_margin [trim_window $input $spef_pattern]
 }
 
 # port registers: each register on a path from or to a clock's listed ports whose clock arrives more than
@@ -147,7 +192,7 @@ proc balance_port_registers {clock patterns limit} {
   return [lsort -unique $moved]
 }
 set clock_nets_moved {}
-dict for {clock patterns} $eco_port_registers {
+dict for {clock patterns} [expr {$round == 1 ? $eco_port_registers : {}}] {
   lappend clock_nets_moved {*}[balance_port_registers $clock $patterns [expr {$eco_port_skew * 1e-12}]]
 }
 
@@ -162,13 +207,16 @@ remove_fillers
 set signal_range [join $signal_layers($design) -]
 set_global_routing_layer_adjustment $signal_range $route_adjustment
 global_route -start_incremental
-# placement estimates, which the extracted parasitics then replace on every net they hold: the nets that
-# repair makes or changes are estimated again from placement, where without an estimate they had no wire
-# (EST-0027, wire load models), so that repair took its weakest cells as repeaters on long wires (a delay
-# cell drove 100 um and 35 fF at 845 ps of slew on the top's worst path in run top-signoff-2); estimates
-# made before the incremental global route stop repair with EST-0104
-estimate_parasitics -placement
-read_parasitics $spef_pattern
+# placement estimates, where the level asks for them (eco_estimate), which the extracted parasitics then
+# replace on every net they hold: the nets that repair makes or changes are estimated again from
+# placement, where without an estimate they have no wire (EST-0027, wire load models); estimates made
+# before the incremental global route stop repair with EST-0104
+if {$eco_estimate eq "placement"} {
+  estimate_parasitics -placement
+  read_parasitics $spef_pattern
+} elseif {$eco_estimate ne "none"} {
+  fail "eco_estimate is $eco_estimate, not placement or none"
+}
 repair_design -slew_margin $eco_slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 repair_hold -hold_margin $eco_hold_margin
@@ -224,24 +272,18 @@ puts "eco: $changed cells added, resized or moved"
 # detailed route of what changed
 if {$changed} {
   set_thread_count [expr {min($route_threads, $::env(THREADS))}]
-    detailed_route -output_drc $out_dir/reports/eco_drt_violations.rpt -droute_end_iter $route_end_iteration -verbose 1
+    detailed_route -output_drc $out_dir/reports/eco_drt_violations_round$round.rpt -droute_end_iter $route_end_iteration -verbose 1
   set_thread_count $::env(THREADS)
   set violations 0
-  if {[file exists $out_dir/reports/eco_drt_violations.rpt]} {
-    set handle [open $out_dir/reports/eco_drt_violations.rpt]
+  if {[file exists $out_dir/reports/eco_drt_violations_round$round.rpt]} {
+    set handle [open $out_dir/reports/eco_drt_violations_round$round.rpt]
     set violations [regexp -all -line {^\s*violation type} [read $handle]]
     close $handle
   }
   if {$violations || ![design_is_routed -verbose]} {
-    write_db $out_dir/10_eco_failed.odb
+    write_db $out_dir/10_eco_round${round}_failed.odb
     fail "the eco's detailed route left $violations violations or open nets"
   }
 }
 connect_supplies
-write_db $out_dir/10_eco.odb
-
-# fill, database, DEF, netlist and GDS as in the final stage
-set log $out_dir/logs/eco_final.log
-if {[catch {exec env FINAL_SOURCE=$out_dir/10_eco.odb openroad -no_init -exit -threads $::env(THREADS) flow/final.tcl > $log 2>@1}]} {
-  fail "the eco's final step stopped, see $log"
-}
+write_db $::env(ECO_OUTPUT)

@@ -2,9 +2,18 @@
 # left a few pins a few ps over it
 set eco_slew_margin 5
 
-# setup and hold margins on the extracted parasitics, which read as the sign-off run's do
-set eco_setup_margin 5
+# setup and hold margins on the extracted parasitics; the eco's own extraction read the lane's register
+# read-back paths 6.6 ps better than the sign-off run's parasitics did (-11.7 against -18.3 ps on the eco
+# database of run lane-signoff-5), so setup keeps 10 ps in hand
+set eco_setup_margin 10
 set eco_hold_margin 5
+
+# rounds: the first repairs on the extraction of the detailed route's database, each later one on the
+# extraction of the round before it; a round that changes no cell ends the eco
+set eco_rounds 2
+
+# placement estimates for the nets that repair makes (placement) or none, so that those nets count no wire
+set eco_estimate placement
 
 # clocks, each with the ports whose registers are brought within this many ps of the clock's mean
 # arrival (none here; a level lists its own)
