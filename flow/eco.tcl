@@ -272,7 +272,43 @@ puts "eco: $changed cells added, resized or moved"
 # detailed route of what changed
 if {$changed} {
   set_thread_count [expr {min($route_threads, $::env(THREADS))}]
-    detailed_route -output_drc $out_dir/reports/eco_drt_violations_round$round.rpt -droute_end_iter $route_end_iteration -verbose 1
+  # the router can stop with DRT-1231 (a pin without an access point) on a net that repair did not touch
+  # (the top's u_frame_map.entry[33][3] SE pin, a scratch run of this eco on top-route-3's database): the
+  # wires of each such pin's net go as well, and the route starts again, at most eco_route_attempts times
+  set log $out_dir/logs/eco_round$round.log
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $out_dir/reports/eco_drt_violations_round$round.rpt \
+                   -droute_end_iter $route_end_iteration -verbose 1} message]} {
+      break
+    }
+    if {![string match *DRT-1231* $message] || $attempt >= $eco_route_attempts} {
+      fail "the eco's detailed route stopped: $message"
+    }
+    set handle [open $log]
+    set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $handle]]
+    close $handle
+    if {![llength $pins]} {
+      fail "the eco's detailed route stopped with DRT-1231, and the log $log names no pin"
+    }
+    foreach {line pin} $pins {
+      # the block keeps a name's escapes, as the router prints it; the plain name is tried after it
+      set split [string last / $pin]
+      set name [string range $pin 0 [expr {$split - 1}]]
+      set inst [[ord::get_db_block] findInst $name]
+      if {$inst eq "NULL"} {
+        set inst [[ord::get_db_block] findInst [string map {\\ ""} $name]]
+      }
+      if {$inst eq "NULL"} {
+        fail "DRT-1231 names $pin, which is no cell of the block"
+      }
+      set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+      set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        puts "eco: DRT-1231 on $pin, net [$net getName] routed again (attempt [expr {$attempt + 1}])"
+      }
+    }
+  }
   set_thread_count $::env(THREADS)
   set violations 0
   if {[file exists $out_dir/reports/eco_drt_violations_round$round.rpt]} {

@@ -12,6 +12,9 @@ set eco_hold_margin 5
 # extraction of the round before it; a round that changes no cell ends the eco
 set eco_rounds 2
 
+# detailed routes a round may start, each after a stop with DRT-1231 (a pin without an access point)
+set eco_route_attempts 4
+
 # placement estimates for the nets that repair makes (placement) or none, so that those nets count no wire
 set eco_estimate placement
 
