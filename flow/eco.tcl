@@ -30,13 +30,39 @@ if {![info exists ::env(ECO_ROUND)]} {
         puts $line
       }
     }
-    set input $output
     if {![regexp -line {^eco: ([0-9]+) cells added, resized or moved} $text -> changed]} {
       fail "eco round $round reported no count of changed cells, see $log"
     }
     if {$changed == 0} {
+      set input $output
       break
     }
+    # the route, started again in a new session after a stop with DRT-1231 (a pin without an access point,
+    # on a net that repair had not touched: the top's u_frame_map.entry[33][3] SE pin in a scratch run),
+    # with the wires of the named pin's cell taken up as well; a retry in the same session kept the first
+    # attempt's 4,208 violations through all its iterations
+    set unroute {}
+    for {set attempt 1} {1} {incr attempt} {
+      set log $out_dir/logs/eco_route_round${round}_$attempt.log
+      puts "eco round $round route $attempt: [clock format [clock seconds] -format %T]"
+      if {![catch {exec env ECO_ROUTE=1 ECO_ROUND=$round ECO_INPUT=$out_dir/10_eco_round${round}_placed.odb \
+                     ECO_OUTPUT=$output ECO_UNROUTE=$unroute openroad -no_init -exit -threads $::env(THREADS) \
+                     flow/eco.tcl > $log 2>@1}]} {
+        break
+      }
+      set handle [open $log]
+      set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $handle]]
+      close $handle
+      if {![llength $pins] || $attempt >= $eco_route_attempts} {
+        catch {puts [exec tail -n 20 $log]}
+        fail "the eco's route of round $round stopped, see $log"
+      }
+      foreach {line pin} $pins {
+        puts "eco: DRT-1231 on $pin"
+        lappend unroute $pin
+      }
+    }
+    set input $output
   }
   file copy -force $input $out_dir/10_eco.odb
 
@@ -45,6 +71,50 @@ if {![info exists ::env(ECO_ROUND)]} {
   if {[catch {exec env FINAL_SOURCE=$out_dir/10_eco.odb openroad -no_init -exit -threads $::env(THREADS) flow/final.tcl > $log 2>@1}]} {
     fail "the eco's final step stopped, see $log"
   }
+  exit
+}
+
+# the route of a round: the placed database's changed nets, and the wires of every net on a cell that
+# ECO_UNROUTE names (pins, inst/pin), routed in detail
+if {[info exists ::env(ECO_ROUTE)]} {
+  read_kit SS
+  read_db $::env(ECO_INPUT)
+  set_routing_layers -signal [join $signal_layers($design) -] -clock [join $clock_layers($design) -]
+  foreach pin $::env(ECO_UNROUTE) {
+    # the block keeps a name's escapes, as the router prints it; the plain name is tried after it
+    set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [[ord::get_db_block] findInst [string map {\\ ""} $name]]
+    }
+    if {$inst eq "NULL"} {
+      fail "DRT-1231 names $pin, which is no cell of the block"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        puts "eco: net [$net getName] on [$inst getName] routed again"
+      }
+    }
+  }
+  set_thread_count [expr {min($route_threads, $::env(THREADS))}]
+  set report $out_dir/reports/eco_drt_violations_round$::env(ECO_ROUND).rpt
+  file delete $report
+  detailed_route -output_drc $report -droute_end_iter $route_end_iteration -verbose 1
+  set_thread_count $::env(THREADS)
+  set violations 0
+  if {[file exists $report]} {
+    set handle [open $report]
+    set violations [regexp -all -line {^\s*violation type} [read $handle]]
+    close $handle
+  }
+  if {$violations || ![design_is_routed -verbose]} {
+    write_db $out_dir/10_eco_round$::env(ECO_ROUND)_failed.odb
+    fail "the eco's detailed route left $violations violations or open nets"
+  }
+  connect_supplies
+  write_db $::env(ECO_OUTPUT)
   exit
 }
 
@@ -269,57 +339,11 @@ global_route -end_incremental
 release_window $window_objects
 puts "eco: $changed cells added, resized or moved"
 
-# detailed route of what changed
+# the route of what changed comes in a session of its own (flow/eco.tcl with ECO_ROUTE), which the driver
+# can start again
 if {$changed} {
-  set_thread_count [expr {min($route_threads, $::env(THREADS))}]
-  # the router can stop with DRT-1231 (a pin without an access point) on a net that repair did not touch
-  # (the top's u_frame_map.entry[33][3] SE pin, a scratch run of this eco on top-route-3's database): the
-  # wires of each such pin's net go as well, and the route starts again, at most eco_route_attempts times
-  set log $out_dir/logs/eco_round$round.log
-  for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $out_dir/reports/eco_drt_violations_round$round.rpt \
-                   -droute_end_iter $route_end_iteration -verbose 1} message]} {
-      break
-    }
-    if {![string match *DRT-1231* $message] || $attempt >= $eco_route_attempts} {
-      fail "the eco's detailed route stopped: $message"
-    }
-    set handle [open $log]
-    set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $handle]]
-    close $handle
-    if {![llength $pins]} {
-      fail "the eco's detailed route stopped with DRT-1231, and the log $log names no pin"
-    }
-    foreach {line pin} $pins {
-      # the block keeps a name's escapes, as the router prints it; the plain name is tried after it
-      set split [string last / $pin]
-      set name [string range $pin 0 [expr {$split - 1}]]
-      set inst [[ord::get_db_block] findInst $name]
-      if {$inst eq "NULL"} {
-        set inst [[ord::get_db_block] findInst [string map {\\ ""} $name]]
-      }
-      if {$inst eq "NULL"} {
-        fail "DRT-1231 names $pin, which is no cell of the block"
-      }
-      set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
-      set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        puts "eco: DRT-1231 on $pin, net [$net getName] routed again (attempt [expr {$attempt + 1}])"
-      }
-    }
-  }
-  set_thread_count $::env(THREADS)
-  set violations 0
-  if {[file exists $out_dir/reports/eco_drt_violations_round$round.rpt]} {
-    set handle [open $out_dir/reports/eco_drt_violations_round$round.rpt]
-    set violations [regexp -all -line {^\s*violation type} [read $handle]]
-    close $handle
-  }
-  if {$violations || ![design_is_routed -verbose]} {
-    write_db $out_dir/10_eco_round${round}_failed.odb
-    fail "the eco's detailed route left $violations violations or open nets"
-  }
+  write_db $out_dir/10_eco_round${round}_placed.odb
+} else {
+  connect_supplies
+  write_db $::env(ECO_OUTPUT)
 }
-connect_supplies
-write_db $::env(ECO_OUTPUT)
