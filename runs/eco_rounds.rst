@@ -77,3 +77,45 @@ Top-signoff-3
 - **Other checks:** drc passed on 118 of 589 windows, the deck's default draw. lvs, routing, power (97.0 mW), gatesim, equivalence, crossings, bench, coverage and mutants passed.
 
 The top's GDS was merged with the lane's GDS of commit 473c1a0, the lane that its views came from.
+
+Top-signoff-4: the top's GDS on the new lane
+--------------------------------------------
+
+A second run of the sign-off command on the same top database stopped LVS with ``drv_lane is not drawn as in its library``. The top's GDS held the lane GDS of commit 473c1a0, while build/drv_lane now held the lane of lane-signoff-6. That run was stopped.
+
+The eco's final step was then run by hand on the top's eco database (``FINAL_SOURCE=build/drv_top/10_eco.odb openroad flow/final.tcl``, the command that the eco's driver runs; 125 s). It fills the database and merges the GDS with the lane GDS of commit 33b94c5. The lane's LEF is byte for byte the same as before.
+
+``signoff run signoff/drv_top.toml -j 9 --record``: **SIGNOFF OPEN, 27 checks passed**, open: slack and electrical.
+
+- LVS, DRC (118 windows), static drop, clocks and the lane level pass.
+- Timing now reads the lane views of lane-signoff-6. Setup, the window and slew read as in top-signoff-3, to a tenth of a picosecond.
+
+Flat-timing-3
+-------------
+
+``make check-flat-timing`` on lane-signoff-6 and top-signoff-4 (checks/flat_timing.sh; both netlists, each level's sign-off SPEF, func and shift at SS, TT and FF). Then a session of the same script with ``report_checks`` appended read the worst paths.
+
+- **Fails at func SS:**
+  - Setup: -90.9 ps on 7 endpoints:
+    - the scan input of ``u_out_fifo.read_word_q[10]`` in each lane, behind the lane's lclk lockup latch (-64.8 to -90.9 ps);
+    - the top's lockup crossing (-47.0 ps);
+    - ``cmd_data[84]`` into ``u_intake.cmd_ready`` (-13.7 ps) and ``u_intake.credit_some[0]`` (-0.6 ps).
+  - Hold: -1.5 ps on 20 endpoints, the dac window's hold at the top pins (-1.2 to -1.5 ps). Window setup has +1.7 ps.
+- **Passes:**
+  - func at TT and FF, and shift at every corner;
+  - core_clk insertion 514.2 ps and skew 80.6 ps at SS;
+  - lclk insertion 165.3 ps and skew 29.2 ps;
+  - the latency, 13.96 ns at the pins.
+
+The lanes' lockup crossing and the command-input paths pass in the single-level sign-off runs. Why they miss flat has not been read.
+
+Level-targets-3 and scan shift
+------------------------------
+
+``make check-level-targets`` (level-targets-3):
+
+- Lane utilization: 58.2% at the start, 63.5% routed.
+- SLVT share: lane 24.1%, top 9.2%, block 19.8%.
+- Listed misses: top utilization of band and strip, 34.3% at the start and 41.5% routed against 52%; the 15.12 um column.
+
+``SCAN_SHIFT_STAGE=final bash checks/scan_shift.sh drv_lane`` passed: 3 chains, 2,188 shift cycles, 0 errors, 178 s of simulation. The same check of the top was still running in Icarus after an hour when these records were written.

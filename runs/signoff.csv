@@ -28,7 +28,7 @@ drv_top,hold_slack_ns,-0.003138
 drv_top,max_delays_ns,0.9412
 drv_top,multicycles,-1
 drv_top,period_ns,0.9412
-drv_top,power_mw,97.0244
+drv_top,power_mw,97.0205
 drv_top,setup_slack_ns,-0.047012
 drv_top,synth_cells,50425
 drv_top,timed_endpoints,35562
