@@ -43,6 +43,8 @@ lane-rounds               33b94c5   drv_lane  eco, routed    n/a          n/a   
 lane-signoff-6            33b94c5   drv_lane  sign-off       +5.0         0 SS           +5.1   0           0     7,593 region
 top-signoff-3             33b94c5   drv_top   sign-off       -47.0        -50.4 SS       +4.5   0           0     20,186 region
 level-targets-3           33b94c5   block     level targets  n/a          n/a            n/a    n/a         n/a   n/a
+top-signoff-4             33b94c5   drv_top   sign-off       -47.0        -50.4 SS       +4.5   0           0     20,186 region
+flat-timing-3             33b94c5   block     sign-off, flat -90.9        -375.3 SS      -1.5   n/a         n/a   n/a
 top-route-3               473c1a0   drv_top   detailed route +0.89 core   n/a            +5.1   0           0     20,186 region
 ========================= ========= ========= ============== ============ ============== ====== =========== ===== ============
 
@@ -72,6 +74,6 @@ Top-route-2 is ``make flow-top`` on the rebuilt lane's views with the new grid, 
 
 Top-trial-6 is the top's tree and global route on the repair-cell, grid and clock fixes in a scratch folder, on the old lane views; lane-signoff-5 is the sign-off run of record on the lane rebuilt on those fixes and the core_rst_n budget; top-route-3 is the top rebuilt on its views, whose slack and hold are the flow's after global route and its repair and whose DRC is the detailed router's count; its eco stopped (repair_cells.rst).
 
-Lane-rounds and top-rounds are the eco in rounds at commit 33b94c5: the lane's eco and views by make in a clone with the lane's earlier stages copied in, the top's eco by make with ``-o`` on the lane views of commit 473c1a0 (runs/eco_rounds.rst). Lane-signoff-6 (SIGNOFF PASS) and top-signoff-3 are their sign-off runs; top-signoff-3's WNS is a lockup latch's crossing into a cfg_clk register, and its hold is shift at FF.
+Lane-rounds and top-rounds are the eco in rounds at commit 33b94c5: the lane's eco and views by make in a clone with the lane's earlier stages copied in, the top's eco by make with ``-o`` on the lane views of commit 473c1a0 (runs/eco_rounds.rst). Lane-signoff-6 (SIGNOFF PASS) and top-signoff-3 are their sign-off runs, and top-signoff-4 (SIGNOFF OPEN) is the top's on its GDS merged again with that lane; top-signoff-3's WNS is a lockup latch's crossing into a cfg_clk register, and its hold is shift at FF.
 
 Records: Sizing the lane (tones.rst), First placement of both levels (first_place.rst), Placement repair and lane views (placement_repair.rst), Top clock tree and global route probe (top_tree_probe.rst), Lane clock tree, routing and first full sign-off (lane_signoff_trial.rst), Flow to GDS and the top's routing probes (flow_to_gds.rst), The top routed, its first sign-off run and flat timing (top_route.rst), Rebuild from a clean checkout, the top's grid and the eco stage (rebuild.rst), Repair cells, the eco's parasitics, the strip's lowest rail and the memories' clock (repair_cells.rst), The eco in rounds (eco_rounds.rst).
