@@ -48,10 +48,13 @@ Top-rounds: the top's eco at commit 33b94c5
 
 - Time: eco 5,028 s.
 - Round 1:
+
   - Before repair: slow setup -490.9 ps (scan_out paths of the flow mode), TNS -41.6 ns.
   - Repair: 177 slew buffers; 143 cells resized and 11 cloned in setup repair; 59 hold buffers; 379 cells changed.
   - Route: the first attempt stopped with ``DRT-1231`` on the same pin as in the scratch run. The second attempt, with that cell's nets taken up, routed to 0 violations in 32 minutes (peak 26.8 GB on 8 threads).
+
 - Round 2:
+
   - Before repair, on the extraction of round 1's routed database: slow setup -499.3 ps, hold -6.2 ps.
   - Repair: 8 slew buffers; 65 cells resized; 7 hold buffers; 52 cells changed.
   - Route: 0 violations at the first attempt.
@@ -62,17 +65,23 @@ Top-signoff-3
 ``signoff run signoff/drv_top.toml -j 11 --record`` on the top's database: SIGNOFF FAIL, 24 passed.
 
 - **ir and clocks:** failed only because their pending rows had become stale. Those rows are removed.
+
   - Static drop: 0.731% on VDD and 1.128% on VSS, against 2.0%, both at the lookup frame SRAM. It was 3.89% on VSS in top-signoff-2.
   - Clock slew: 28.4 ps at TT, against 60 ps (74.2 ps before).
   - core_clk port skew: 44.8 ps at SS, against 47.1 ps.
+
 - **slack:** open.
+
   - Setup: -47.0 ps at SS in func on 2 endpoints, from the lockup latch ``scan_lockup_2_cfg_clk`` (core_clk, open low) into the scan input of ``u_reg_front.request_addr[10]`` (cfg_clk). This is a crossing that only shift uses; it has +58.8 ps at TT. Before, setup was -645.9 ps on 631 endpoints.
   - The dac window through the lane's view at SS: -3.8 ps setup on 8 outputs and -3.1 ps hold on 186.
   - Hold is met in both modes at every corner: +13.4 ps func SS, +4.7 ps func FF, +4.5 ps shift FF.
+
 - **electrical:** open. Capacitance is met at every corner. 69 pins are over the 320 ps slew limit at SS, 80 at TT and 119 at FF.
+
   - Worst: ``u_frame_map.entry[58][7]`` SI at 371.3 ps, then scan-enable pins of ``gen_dispatch[3]`` on ``net1240`` (``wire1240``, a BUFx24 with 76 loads and 13 fF of wire) at 351 ps.
   - Read in a session on the final database with the flow constraints: the eco's own extraction (of round 1's database) gives the same 69 pins as sign-off's parasitics.
   - The eco's slew repair did not count those nets in either round, while it reported ``RSZ-0075 makeBufferedNet failed`` on the scan-enable buffer chain. Why it passed them over has not been found.
+
 - **levels:** open, because it read the lane's sign-off of that time (lane-signoff-5, OPEN).
 - **Other checks:** drc passed on 118 of 589 windows, the deck's default draw. lvs, routing, power (97.0 mW), gatesim, equivalence, crossings, bench, coverage and mutants passed.
 
@@ -96,12 +105,17 @@ Flat-timing-3
 ``make check-flat-timing`` on lane-signoff-6 and top-signoff-4 (checks/flat_timing.sh; both netlists, each level's sign-off SPEF, func and shift at SS, TT and FF). Then a session of the same script with ``report_checks`` appended read the worst paths.
 
 - **Fails at func SS:**
+
   - Setup: -90.9 ps on 7 endpoints:
+
     - the scan input of ``u_out_fifo.read_word_q[10]`` in each lane, behind the lane's lclk lockup latch (-64.8 to -90.9 ps);
     - the top's lockup crossing (-47.0 ps);
     - ``cmd_data[84]`` into ``u_intake.cmd_ready`` (-13.7 ps) and ``u_intake.credit_some[0]`` (-0.6 ps).
+
   - Hold: -1.5 ps on 20 endpoints, the dac window's hold at the top pins (-1.2 to -1.5 ps). Window setup has +1.7 ps.
+
 - **Passes:**
+
   - func at TT and FF, and shift at every corner;
   - core_clk insertion 514.2 ps and skew 80.6 ps at SS;
   - lclk insertion 165.3 ps and skew 29.2 ps;
