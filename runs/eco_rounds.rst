@@ -132,4 +132,4 @@ Level-targets-3 and scan shift
 - SLVT share: lane 24.1%, top 9.2%, block 19.8%.
 - Listed misses: top utilization of band and strip, 34.3% at the start and 41.5% routed against 52%; the 15.12 um column.
 
-``SCAN_SHIFT_STAGE=final bash checks/scan_shift.sh drv_lane`` passed: 3 chains, 2,188 shift cycles, 0 errors, 178 s of simulation. The same check of the top was still running in Icarus after an hour when these records were written.
+``SCAN_SHIFT_STAGE=final bash checks/scan_shift.sh drv_lane`` passed: 3 chains, 2,188 shift cycles, 0 errors, 178 s of simulation. ``SCAN_SHIFT_STAGE=final bash checks/scan_shift.sh drv_top`` (the top's final database with the lanes' of lane-signoff-6) passed: 15 chains, 5,706 shift cycles, 0 errors, 3,696 s of simulation in Icarus.
