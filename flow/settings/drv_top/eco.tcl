@@ -12,3 +12,15 @@ set eco_port_registers {core_clk {cmd_valid cmd_data[*] cmd_ready}}
 # it ran to its end (top-route-3's database, scratch sessions); the new nets count no wire in the first
 # round, and the second round repairs on their extraction
 set eco_estimate none
+
+# slew repair keeps a fifth of the limit in hand at the top. On the routed top of run top-signoff-4, 69 pins
+# at SS and 119 at FF were over the 320 ps limit, on scan-enable and scan-input nets. With the common 5%,
+# repair_design on the sign-off run's parasitics named 18 of those nets and changed none of them: it judges
+# a repaired net by its own estimate of the wire, which on the detoured routes of the top falls far short
+# (net4205, 51 um between its pins, extracted at 40.1 fF and 5.4 kohm). With 20% it buffered 542 nets and
+# left one pin over the limit in that timer, and with 35% it buffered 1,547 and left the same pin (scratch
+# sessions on the database of top-signoff-4)
+set eco_slew_margin 20
+
+# a third round, because the nets that the slew repair makes count no wire until the round after
+set eco_rounds 3
