@@ -6,3 +6,10 @@ source [file join [file dirname [info script]] drv_top.tcl]
 # through its timing view, which keeps the arc from the last flop and loses the gate; the constant is stated
 # here at the lane pins. The top's own chains are gated the same way and need no statement.
 set_case_analysis 0 [get_pins {u_lane*/scan_out[*]}]
+
+# A chain changes clock domain only behind a lockup latch (flow/scan_stitch.tcl), clocked by the domain
+# before it, whose output drives nothing but the scan input of the next domain's first flop. The scan
+# flops' setup and hold checks on SI carry no condition on SE, so the timer checks that input against
+# the other functional clock, although with scan_en held low above every scan flop takes D and no scan
+# input is read. The latches' paths are therefore false in this mode; shift mode times them on scan_clk.
+set_false_path -from [get_cells scan_lockup_*]
