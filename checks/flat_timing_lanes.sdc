@@ -52,8 +52,10 @@ foreach lane {0 1 2 3} {
   set_false_path -hold -from $lane_clock -to [concat $read_pointer_first $read_ready_first]
 
   # the lane's lockup latches lead only into the next domain's scan input, which functional mode, with
-  # scan_en low, never reads (sdc/drv_lane.func.sdc); shift mode has no lane clock and skips this loop
-  set_false_path -from [get_cells u_lane$lane/scan_lockup_*]
+  # scan_en low, never reads: bounded as a crossing, with no hold check (sdc/drv_lane.func.sdc); shift
+  # mode has no lane clock and skips this loop
+  set_max_delay $period -ignore_clock_latency -from [get_cells u_lane$lane/scan_lockup_*]
+  set_false_path -hold -from [get_cells u_lane$lane/scan_lockup_*]
 }
 
 # the envelope SRAM has only a typical view, so it carries the larger derate, as in the lane's own constraints

@@ -4,6 +4,9 @@ source [file join [file dirname [info script]] drv_lane.tcl]
 # A chain changes clock domain only behind a lockup latch (flow/scan_stitch.tcl), clocked by the domain
 # before it, whose output drives nothing but the scan input of the next domain's first flop. The scan
 # flops' setup and hold checks on SI carry no condition on SE, so the timer checks that input against
-# the other functional clock, although with scan_en held low above every scan flop takes D and no scan
-# input is read. The latches' paths are therefore false in this mode; shift mode times them on scan_clk.
-set_false_path -from [get_cells scan_lockup_*]
+# the other functional clock, although in this mode scan_en is low, every scan flop takes D and no scan
+# input is read. Each latch's path is bounded as the other crossings are, by a period without the clocks'
+# latencies, and has no hold check, since the two clocks have no fixed phase; shift mode times the chains
+# on scan_clk.
+set_max_delay $period -ignore_clock_latency -from [get_cells scan_lockup_*]
+set_false_path -hold -from [get_cells scan_lockup_*]
