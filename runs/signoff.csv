@@ -5,8 +5,8 @@ drv_lane,bench_start_latency_ns,13.6286
 drv_lane,cell_area_um2,4473.81
 drv_lane,core_area_um2,7593.26
 drv_lane,die_area_um2,7764.49
-drv_lane,excepted_endpoints,292
-drv_lane,exceptions,21
+drv_lane,excepted_endpoints,294
+drv_lane,exceptions,23
 drv_lane,hold_slack_ns,0.00507
 drv_lane,max_delays_ns,0.9412
 drv_lane,multicycles,-1
