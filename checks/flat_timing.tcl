@@ -251,6 +251,14 @@ if {![info exists arrivals(core_clk)]} {
 }
 spread core_clk $arrivals(core_clk) [arrival [sta::get_port_pin_error port [get_ports core_clk]]] 595 100
 
+# core_clk's mean late arrival over every sink and over the top's own: the command link's budgets count from
+# the mean arrival at the registers that a session sees, here the lanes' too, where the top's own sign-off
+# run, which reads the lanes by their views, counts from the top's registers alone
+set own [lmap entry $arrivals(core_clk) {expr {[string match u_lane* [lindex $entry 0]] ? [continue] : [lindex $entry 1]}}]
+set every [lmap entry $arrivals(core_clk) {lindex $entry 1}]
+figure core_clk_mean "[ps [expr {[tcl::mathop::+ {*}$every] / [llength $every]}]] ps over [llength $every] sinks,\
+  [ps [expr {[tcl::mathop::+ {*}$own] / [llength $own]}]] ps over the top's own [llength $own]"
+
 # each lclk from the lane pin, taken at the top buffer that drives it
 foreach lane $lanes {
   if {![info exists arrivals(lclk$lane)]} {
