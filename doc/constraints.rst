@@ -178,6 +178,6 @@ A session that writes a level's Liberty views sets the Tcl variable ``timing_vie
 Flow constraints
 ----------------
 
-The flow's constraints leave ``scan_en`` and ``test_mode`` free, so that shift paths get hold repair. A path from one functional clock through a scan flop's SI pin into another functional clock then appears, although it exists only in shift mode, where every clock is ``scan_clk``. The flow constraints cut each such path with one false path per functional clock, from that clock through the SI pins of the scan flops to the other functional clocks. The cut is not in the sign-off modes, which hold ``scan_en`` by case analysis.
+The flow's constraints leave ``scan_en`` and ``test_mode`` free, so that shift paths get hold repair. A path from one functional clock through a scan flop's SI pin into another functional clock then appears, although it exists only in shift mode, where every clock is ``scan_clk``. The flow constraints cut each such path with one false path per functional clock, from that clock through the SI pins of the scan flops to the other functional clocks. The cut is not in the sign-off modes, which hold ``scan_en`` by case analysis. Case analysis alone does not remove those paths there, because the scan flops' setup and hold checks on SI carry no condition on SE: the top's func run timed the ``core_clk`` lockup latch against the ``cfg_clk`` register behind it (-47.0 ps at SS, run top-signoff-4), and flat timing each lane's latch against ``lclk``. In func, each level's file (``drv_lane.func.sdc``, ``drv_top.func.sdc``) therefore bounds every path from a lockup latch as the other crossings are bounded, by one period with ``-ignore_clock_latency`` and no hold check. A plain false path is not used there, because the sign-off command wants a bound on every crossing; the lane's func run failed its crossings check with one.
 
 The lane's timing views for the top are written in a session of their own that builds a clock tree, never written back, so that the views carry a clock insertion near that of the finished lane instead of that of the unbuffered placed clock net.
