@@ -13,14 +13,10 @@ set eco_port_registers {core_clk {cmd_valid cmd_data[*] cmd_ready}}
 # round, and the second round repairs on their extraction
 set eco_estimate none
 
-# slew repair keeps a fifth of the limit in hand at the top. On the routed top of run top-signoff-4, 69 pins
-# at SS and 119 at FF were over the 320 ps limit, on scan-enable and scan-input nets. With the common 5%,
-# repair_design on the sign-off run's parasitics named 18 of those nets and changed none of them: it judges
-# a repaired net by its own estimate of the wire, which on the detoured routes of the top falls far short
-# (net4205, 51 um between its pins, extracted at 40.1 fF and 5.4 kohm). With 20% it buffered 542 nets and
-# left one pin over the limit in that timer, and with 35% it buffered 1,547 and left the same pin (scratch
-# sessions on the database of top-signoff-4)
-set eco_slew_margin 20
-
-# a third round, because the nets that the slew repair makes count no wire until the round after
-set eco_rounds 3
+# The slew misses on the routed top (69 pins at SS, 119 at FF on scan-enable and scan-input nets, run
+# top-signoff-4) stay with the common 5% margin. Repair_design judges a repaired net by its own estimate of
+# the wire, which on the top's detoured routes falls far short (net4205, 51 um between its pins, extracted
+# at 40.1 fF and 5.4 kohm), and with no placement estimates here the nets it makes count no wire at all.
+# With a 20% margin and a third round (run top-eco-margin20), round 1 added 781 buffers on 661 nets, many
+# of them BUFx2 and BUFx3 that the routed wires then loaded with about 100 fF: round 2 read -1,607.4 ps of
+# setup at SS, against -524.6 ps before round 1, on a path through two such buffers, and the run was stopped
