@@ -46,6 +46,12 @@ level-targets-3           33b94c5   block     level targets  n/a          n/a   
 top-signoff-4             33b94c5   drv_top   sign-off       -47.0        -50.4 SS       +4.5   0           0     20,186 region
 flat-timing-3             33b94c5   block     sign-off, flat -90.9        -375.3 SS      -1.5   n/a         n/a   n/a
 top-route-3               473c1a0   drv_top   detailed route +0.89 core   n/a            +5.1   0           0     20,186 region
+lane-signoff-7            6e59148   drv_lane  sign-off       +5.0         0 SS           +5.1   0           0     7,593 region
+top-eco-margin20          753be6d   drv_top   eco, stopped   -1,607.4 all -215,865 all   -6.4   0           0     20,186 region
+top-rebuild               9c21c45   drv_top   eco, routed    n/a          n/a            n/a    0           0     20,186 region
+top-signoff-5             9c21c45   drv_top   sign-off       -104.6       -5,075 SS      -3.1   0           0     20,186 region
+level-targets-4           9c21c45   block     level targets  n/a          n/a            n/a    n/a         n/a   n/a
+flat-timing-4             9c21c45   block     sign-off, flat -114.8       -5,331.5 SS    -1.5   n/a         n/a   n/a
 ========================= ========= ========= ============== ============ ============== ====== =========== ===== ============
 
 The two sizing runs were made on the lane RTL as it stood just before commit 8d7343f, which committed it with the TONES default that they decided. Their only difference is the TONES value.
@@ -76,4 +82,6 @@ Top-trial-6 is the top's tree and global route on the repair-cell, grid and cloc
 
 Lane-rounds and top-rounds are the eco in rounds at commit 33b94c5: the lane's eco and views by make in a clone with the lane's earlier stages copied in, the top's eco by make with ``-o`` on the lane views of commit 473c1a0 (runs/eco_rounds.rst). Lane-signoff-6 (SIGNOFF PASS) and top-signoff-3 are their sign-off runs, and top-signoff-4 (SIGNOFF OPEN) is the top's on its GDS merged again with that lane; top-signoff-3's WNS is a lockup latch's crossing into a cfg_clk register, and its hold is shift at FF.
 
-Records: Sizing the lane (tones.rst), First placement of both levels (first_place.rst), Placement repair and lane views (placement_repair.rst), Top clock tree and global route probe (top_tree_probe.rst), Lane clock tree, routing and first full sign-off (lane_signoff_trial.rst), Flow to GDS and the top's routing probes (flow_to_gds.rst), The top routed, its first sign-off run and flat timing (top_route.rst), Rebuild from a clean checkout, the top's grid and the eco stage (rebuild.rst), Repair cells, the eco's parasitics, the strip's lowest rail and the memories' clock (repair_cells.rst), The eco in rounds (eco_rounds.rst).
+Lane-signoff-7 is the lane's sign-off run of record on the database of lane-signoff-6 with the functional constraints' bound on the lockup crossings (SIGNOFF PASS, 27 checks). Top-eco-margin20 rebuilt the top from its clock tree on the views of lane-signoff-6 with a 20% slew margin and three eco rounds: its WNS and TNS are round 2's reading of round 1's routed result, before repair, in the flow constraints at SS, and it was stopped in round 2's route. Top-rebuild is the eco again at 5% and two rounds on the same detailed route, by make; its DRC is the eco route's count. Top-signoff-5 is the sign-off run of record on it: setup at SS in func, TNS the sum over the 143 missing endpoints, hold the dac window at SS; it failed the clocks check on core_clk port skew, whose pending row was written after the run. Level-targets-4 is checks/level_targets.sh on lane-signoff-7 and top-signoff-5, with the same utilization, SLVT shares and channel widths as level-targets-3, and flat-timing-4 is checks/flat_timing.sh on the same two runs: func setup at SS, hold the dac window at the top pins (top_rebuild.rst).
+
+Records: Sizing the lane (tones.rst), First placement of both levels (first_place.rst), Placement repair and lane views (placement_repair.rst), Top clock tree and global route probe (top_tree_probe.rst), Lane clock tree, routing and first full sign-off (lane_signoff_trial.rst), Flow to GDS and the top's routing probes (flow_to_gds.rst), The top routed, its first sign-off run and flat timing (top_route.rst), Rebuild from a clean checkout, the top's grid and the eco stage (rebuild.rst), Repair cells, the eco's parasitics, the strip's lowest rail and the memories' clock (repair_cells.rst), The eco in rounds (eco_rounds.rst), The top rebuilt on the lane's views, the scan-enable slew and the lockup crossings (top_rebuild.rst).
