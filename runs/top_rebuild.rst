@@ -1,5 +1,5 @@
 The top rebuilt on the lane's views, the scan-enable slew and the lockup crossings
-=================================================================================
+==================================================================================
 
 What was open
 -------------
