@@ -82,8 +82,12 @@ Flat-timing-4
 
 ``make check-flat-timing`` on lane-signoff-7 and top-signoff-5. Func at SS misses: setup -114.8 ps on 143 endpoints (5,331.5 ps in all), the top's own setup misses read flat, and hold -1.5 ps on 20 endpoints, the dac window at the top pins (-1.3 to -1.5 ps). Func at TT and FF and shift at every corner pass. Core_clk insertion 510.0 ps and skew 79.5 ps, lclk 165.2 ps and 29.2 ps, and the latency, 13.96 ns at the pins, pass. No lockup crossing misses. Core_clk's mean arrival is 459.6 ps at SS over all 20,488 sinks and 449.3 ps over the top's own 8,380.
 
+Scan shift on top-rebuild
+-------------------------
+
+``SCAN_SHIFT_STAGE=final bash checks/scan_shift.sh drv_top`` on the final databases of top-rebuild and lane-signoff-7: 15 chains (8,462 top scan flops and 1 lockup latch, with the lanes'), 5,706 shift cycles, 0 with errors, ``scan_out`` low in every idle sample; PASS, 3,923 s of simulation.
+
 Not run on top-rebuild
 ----------------------
 
-- The scan shift simulation through the top's chains was started on this database (``SCAN_SHIFT_STAGE=final bash checks/scan_shift.sh drv_top``); it takes about an hour, and its result is recorded only if it ended before this record was committed.
 - ``make signoff`` end to end in one command.
