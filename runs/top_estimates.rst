@@ -60,7 +60,7 @@ Flat timing and level targets
 
 The same command then ran checks/flat_timing.sh (628 s) and checks/level_targets.sh (25 s) on lane-signoff-9 and top-signoff-6 (runs flat-timing-5 and level-targets-5), from build/checks and the command's log:
 
-- Flat timing at SS in func: setup -99.1 ps on 134 endpoints (3,605.7 ps in all), the top's own misses read flat; hold -1.5 ps on 20 endpoints, the dac window at the top pins (window hold -1.2 to -1.5 ps, setup +1.7 to +2.0 ps). Shift at SS: setup +340.9 ps, hold -3.5 ps on 2 endpoints (5.2 ps in all), whose paths the check does not print and were not read. TT and FF pass in both modes (func hold at FF +4.4 ps).
+- Flat timing at SS in func: setup -99.1 ps on 134 endpoints (3,605.7 ps in all), the top's own misses read flat; hold -1.5 ps on 20 endpoints, the dac window at the top pins (window hold -1.2 to -1.5 ps, setup +1.7 to +2.0 ps). Shift at SS: setup +340.9 ps, hold -3.5 ps on 2 endpoints (5.2 ps in all): ``cmd_data[83]`` into ``u_intake.i0_data[83]`` (-3.5 ps) and ``cmd_valid`` into ``u_intake.timer_ok`` (-1.7 ps). The check prints no path; these two were read afterwards by running it in shift at SS alone with a report_checks probe passed as its case file (``FLAT_TIMING_SESSIONS=shift:SS``, a file outside the repository), which exits 2 since the probe names no item. TT and FF pass in both modes (func hold at FF +4.4 ps).
 - Clocks, flat at SS: core_clk insertion 509.3 ps and skew 74.6 ps over 20,488 sinks (595 and 100 ps allowed); lclk insertion 165.3 ps and skew 29.2 ps in each lane; latency 13.96 ns at the pins. flat-timing-4's figures were 510.0, 79.5, 165.2 and 29.2 ps.
 - Flat timing's bad inputs (checks/run_cases.sh): three failed their items as they must; ``flat_timing_fclk_late`` proves nothing, since its item, window0_hold at SS, already fails on the design's own input. The step therefore failed, and stands in signoff/pending (flat_timing_cases).
 - Level targets: lane utilization 58.2% at the start and 63.5% routed, SLVT 24.1% in the lane, 9.0% in the top and 19.7% in the block, channels 0 and 2 at 8.64 um pass; the top's utilization (34.3% at the start, 41.6% routed, against 52%) and the plain column (15.12 um) miss as before (top_die, channel_column). Its bad inputs failed as they must.
