@@ -65,8 +65,12 @@ The same command then ran checks/flat_timing.sh (628 s) and checks/level_targets
 - Flat timing's bad inputs (checks/run_cases.sh): three failed their items as they must; ``flat_timing_fclk_late`` proves nothing, since its item, window0_hold at SS, already fails on the design's own input. The step therefore failed, and stands in signoff/pending (flat_timing_cases).
 - Level targets: lane utilization 58.2% at the start and 63.5% routed, SLVT 24.1% in the lane, 9.0% in the top and 19.7% in the block, channels 0 and 2 at 8.64 um pass; the top's utilization (34.3% at the start, 41.6% routed, against 52%) and the plain column (15.12 um) miss as before (top_die, channel_column). Its bad inputs failed as they must.
 
+Top scan shift
+--------------
+
+The same command's ``make check-scan-shift LEVEL=drv_top SCAN_SHIFT_STAGE=final`` (run top-scan-shift-6), beside the top's sign-off run, wrote the netlists of top-rebuild-3 and lane-rebuild-7 (8,462 top scan flops and 1 lockup latch, with the lanes') and stopped at its time limit: ``scan_shift: FAIL cannot run: simulation ran past 7200 s`` (7,279 s in all). It counts as failed and stands in signoff/pending (scan_shift_top). On the first build machine the same check took 3,696 and 3,923 s of simulation (runs/eco_rounds.rst, runs/top_rebuild.rst); here the lane's scan shift took 318 to 484 s against 152 to 178 s there. checks/scan_shift.sh now gives the top 14,400 s; that limit has not run.
+
 Not run in this session
 -----------------------
 
 - A third eco round, or any change to the eco: each round and its route take about an hour and a half on the top here, and a sign-off run 45 minutes more.
-- The top's scan shift under the same command was still running when this record was written.
