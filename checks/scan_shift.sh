@@ -20,7 +20,7 @@ done
 
 # the top simulates its four lanes too, so it gets a longer limit: its routed netlist took 3,696 and 3,923 s
 # of simulation on the first build machine, and ran past 7,200 s on the present one, whose lane runs take
-# 318 to 484 s against 152 to 178 s there (runs/top_estimates.rst)
+# 276 to 467 s against 152 to 178 s there (runs/top_estimates.rst)
 case "$level" in
   drv_lane) levels=(drv_lane); time_limit="${SCAN_SHIFT_TIMEOUT:-1800}" ;;
   drv_top) levels=(drv_top drv_lane); time_limit="${SCAN_SHIFT_TIMEOUT:-14400}" ;;

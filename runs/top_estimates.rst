@@ -68,7 +68,7 @@ The same command then ran checks/flat_timing.sh (628 s) and checks/level_targets
 Top scan shift
 --------------
 
-The same command's ``make check-scan-shift LEVEL=drv_top SCAN_SHIFT_STAGE=final`` (run top-scan-shift-6), beside the top's sign-off run, wrote the netlists of top-rebuild-3 and lane-rebuild-7 (8,462 top scan flops and 1 lockup latch, with the lanes') and stopped at its time limit: ``scan_shift: FAIL cannot run: simulation ran past 7200 s`` (7,279 s in all). It counts as failed and stands in signoff/pending (scan_shift_top). On the first build machine the same check took 3,696 and 3,923 s of simulation (runs/eco_rounds.rst, runs/top_rebuild.rst); here the lane's scan shift took 318 to 484 s against 152 to 178 s there. checks/scan_shift.sh now gives the top 14,400 s; that limit has not run.
+The same command's ``make check-scan-shift LEVEL=drv_top SCAN_SHIFT_STAGE=final`` (run top-scan-shift-6), beside the top's sign-off run, wrote the netlists of top-rebuild-3 and lane-rebuild-7 (8,462 top scan flops and 1 lockup latch, with the lanes') and stopped at its time limit: ``scan_shift: FAIL cannot run: simulation ran past 7200 s`` (7,279 s in all). It counts as failed and stands in signoff/pending (scan_shift_top). On the first build machine the same check took 3,696 and 3,923 s of simulation (runs/eco_rounds.rst, runs/top_rebuild.rst); here the lane's scan shift took 276 to 467 s against 152 to 178 s there. checks/scan_shift.sh now gives the top 14,400 s; that limit has not run.
 
 Not run in this session
 -----------------------
