@@ -280,6 +280,82 @@ dict for {clock patterns} [expr {$round == 1 ? $eco_port_registers : {}}] {
   lappend clock_nets_moved {*}[balance_port_registers $clock $patterns [expr {$eco_port_skew * 1e-12}]]
 }
 
+# repeaters on the routed nets that repair_design leaves over the slew limit. It judges a net that it would
+# buffer on its own estimate of the wire, which misses a routed detour: on the routed top it kept net4292
+# as it was, 95 um between its driver and its three loads, routed over 246 um at 8.6 kohm, with 502 ps of
+# slew at the loads (run top-signoff-6). Each such net gets one repeater (eco_repeater_cell) halfway between
+# its driver and the loads over the limit, driving those loads and any load nearer them than the driver; a
+# pin over the limit at a driver's own output is left to sizing, and clock nets to the tree
+proc routed_slew_repeaters {cell} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set names {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> name]} {
+      lappend names $name
+    } elseif {[string match *VIOLATED* $line]} {
+      fail "unparsed line in the slew report: $line"
+    }
+  }
+  if {[sta::max_slew_violation_count] > 0 && ![llength $names]} {
+    fail "sta counts [sta::max_slew_violation_count] pins over the slew limit, and its report lists none"
+  }
+  # the loads over the limit, by net
+  set over {}
+  foreach name $names {
+    set pin [get_pins $name]
+    if {[get_property $pin direction] ne "input"} {
+      puts "eco: slew over the limit at the driver pin $name, left to sizing"
+      continue
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    dict lappend over [$net getName] $pin
+  }
+  set block [ord::get_db_block]
+  set added 0
+  dict for {name pins} $over {
+    set net [$block findNet $name]
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+      lassign [$driver getAvgXY] -> dx dy
+    } elseif {[llength [$net getBTerms]]} {
+      set box [[lindex [$net getBTerms] 0] getBBox]
+      set dx [expr {([$box xMin] + [$box xMax]) / 2}]
+      set dy [expr {([$box yMin] + [$box yMax]) / 2}]
+    } else {
+      fail "net $name has loads over the slew limit and no driver"
+    }
+    set cx 0.0
+    set cy 0.0
+    set over_names {}
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] -> x y
+      set cx [expr {$cx + $x / double([llength $pins])}]
+      set cy [expr {$cy + $y / double([llength $pins])}]
+      lappend over_names [get_full_name $pin]
+    }
+    # the loads over the limit, and every other load nearer their centre than the driver
+    set loads {}
+    foreach load [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] -filter "direction == input"] {
+      lassign [[sta::sta_to_db_pin $load] getAvgXY] -> x y
+      if {[lsearch -exact $over_names [get_full_name $load]] >= 0
+          || abs($x - $cx) + abs($y - $cy) < abs($x - $dx) + abs($y - $dy)} {
+        lappend loads $load
+      }
+    }
+    set x [ord::dbu_to_microns [expr {round(($dx + $cx) / 2)}]]
+    set y [ord::dbu_to_microns [expr {round(($dy + $cy) / 2)}]]
+    set buffer [insert_buffer -load_pins $loads -buffer_cell $cell -location [list $x $y] -buffer_name slew_repeater]
+    puts "eco: repeater [get_full_name $buffer] on $name at $x $y um for [llength $pins] loads over the slew limit, driving [llength $loads]"
+    incr added
+  }
+  puts "eco: $added slew repeaters"
+}
+
 # setup and hold on the extracted parasitics; only the nets that repair touched are routed again
 set window_objects [hold_window $window_ports $forwarded_port]
 set_repair_cells
@@ -305,6 +381,9 @@ if {[info exists ::env(ECO_NO_ESTIMATE)]} {
   fail "eco_estimate is $eco_estimate, not placement or none"
 }
 repair_design -slew_margin $eco_slew_margin
+if {$eco_repeater_cell ne ""} {
+  routed_slew_repeaters $eco_repeater_cell
+}
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 {*}$eco_setup_options
 repair_hold -hold_margin $eco_hold_margin
 

@@ -18,6 +18,11 @@ set eco_route_attempts 4
 # placement estimates for the nets that repair makes (placement) or none, so that those nets count no wire
 set eco_estimate placement
 
+# the repeater that the eco puts on a routed net which repair_design leaves over the slew limit, or none
+# (none here: the lane's routed nets meet the limit, by 15.5 ps at FF in run lane-signoff-9; a level sets
+# its own)
+set eco_repeater_cell ""
+
 # options of the setup repair beside its margin (none here; a level lists its own)
 set eco_setup_options {}
 

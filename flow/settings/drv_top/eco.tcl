@@ -28,3 +28,10 @@ set eco_setup_options {-skip_buffer_removal}
 # With a 20% margin and a third round (run top-eco-margin20), round 1 added 781 buffers on 661 nets, many
 # of them BUFx2 and BUFx3 that the routed wires then loaded with about 100 fF: round 2 read -1,607.4 ps of
 # setup at SS, against -524.6 ps before round 1, on a path through two such buffers, and the run was stopped
+
+# a repeater on each routed net that repair_design leaves over the slew limit (flow/eco.tcl): on the routed
+# top, repair_design found 16 such nets and changed none of them, the worst net4292 at 502 ps of slew
+# (runs top-signoff-6 and top-eco-repeat-1). One round with repeaters on top-rebuild-3's eco database put
+# 7 on those nets and left no pin over the limit at sign-off's three corners (run top-eco-repeat-1,
+# runs/top_repeaters.rst)
+set eco_repeater_cell BUFx12f_ASAP7_75t_R
