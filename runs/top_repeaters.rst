@@ -1,0 +1,152 @@
+Routed detours and slew repeaters in the top's eco
+===================================================
+
+The top's sign-off run on top-rebuild-3 (top-signoff-6) missed setup at SS by 99.1 ps on 134 endpoints and
+the 320 ps slew limit on 24 pins at SS, 21 at TT and 32 at FF. Both worst figures sat on one net, net4292,
+which the eco's slew repair had made in its first round: wire4292 (BUFx16f) drove three loads 95 um away,
+and the loads saw 502 ps of slew. This record finds why the eco left that net as it was, tries four ways of
+letting the eco see the routed wire, and keeps the one that worked: a repeater on each routed net that
+repair_design leaves over the limit. The top scan shift on the same database is at the end.
+
+The eco's new nets detour
+-------------------------
+
+flow/detour_probe.tcl reads a routed database, takes each signal net's half perimeter over its pins, and
+sets it against the detailed route's length (report_wire_length). Run on top-rebuild-3's final database,
+with the detailed route's database (9_drt.odb) as the one before the eco (run detour-probe-1):
+
+================================== ====== ================== ============ =====
+Nets                               Count  Half perimeter um  Routed um    Ratio
+================================== ====== ================== ============ =====
+every routed signal net            53,770 617,097.2          716,484.1    1.16
+made by the eco                    211    7,640.5            16,382.7     2.14
+made by the eco, 15 um and over    138    7,302.5            16,018.8     2.19
+================================== ====== ================== ============ =====
+
+The probe counts the nets that the router's report lists with a detailed route (53,770 of the block's
+signal nets; the rest, such as the lanes' status outputs wired straight to ports, have none of their own).
+
+net4292 spans 94.7 um and is routed over 245.8 um, at 8.6 kohm and 47 fF in the extraction. Its guides,
+read from the same database in an OpenROAD session of their own, already run from y = 119.1 to 159.0 um for pins between y = 121.9 and 122.4 um: the eco's incremental global
+route sent the net 37 um north and back, through the band above the lanes (y from 118.8 um) where the top's
+logic sits, and the detailed route followed. The same holds for the other long nets that the eco's first
+round made there (net4372, net4346, net4326: 45 to 53 um apart, routed over 145 to 203 um).
+
+The eco repairs on the extracted parasitics, but a net that repair makes or changes is estimated from
+placement, along a Steiner tree. repair_design found 16 nets over its limit in the next round (run
+top-eco-repeat-1, before its own step) and left every one of them as it was: by its estimate of the wire,
+a BUFx16f driving 95 um is within the limit.
+
+Four ways that did not work
+---------------------------
+
+Each was one eco round on top-rebuild-3's eco database, in a scratch clone of commit 7745de3 with the change
+named, on 8 threads.
+
+- **Global-route estimates for the whole round (top-eco-gr-1).** ``estimate_parasitics -global_routing``
+  in place of the placement estimates, after ``global_route -start_incremental``. repair_design stopped at
+  once::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin '_64505_/Y' and net '_29472_' at grid (81795, 146205): found route to 9 pins, expected 10
+
+  The incremental router takes each routed net's route from its detailed wires, and those do not reach
+  every pin on the routing grid. A ``pin_access`` and a full ``global_route`` ahead of it changed nothing:
+  the router printed no line and repair_design stopped on the same net.
+
+- **Estimates at 2.2 times the wire's resistance and capacitance (top-eco-scale-1).** The factor is the
+  ratio of routed length to half perimeter over the eco's nets of 15 um and more. repair_design then
+  buffered all 16 nets, but every net that setup repair touched lost its extracted parasitics for the
+  scaled estimate, most of them nets that route straight: setup repair went from -613.5 ps on 249
+  endpoints to -835.0 ps on 1,012, resizing 1,520 cells. Stopped before its route.
+
+- **Setup and hold repair on global-route estimates (top-eco-gr-2).** repair_design on placement estimates
+  as before, then ``estimate_parasitics -global_routing`` for setup and hold repair. The routes taken from
+  the wires read far better than the extraction: at SS, -2,942.1 ps of TNS on 32 endpoints where the
+  extraction read -40,464.7 ps on 249 (flow constraints, flow-only scan outputs included). Repair on them
+  would leave most misses in place. Stopped before its route.
+
+- **No track reserve in the eco's incremental global route (top-eco-adj0).** The eco's global route keeps
+  the stage's 15% of each layer in reserve; with 0%, so that the new nets might route straight, the round
+  stopped at ``global_route -end_incremental`` with GRT-0116 (global routing finished with congestion).
+
+Repeaters on the routed nets over the limit
+-------------------------------------------
+
+flow/eco.tcl now runs routed_slew_repeaters after repair_design where a level names a repeater
+(eco_repeater_cell; BUFx12f_ASAP7_75t_R at the top, none at the lane, whose routed nets meet the limit).
+It reads sta's pins over the slew limit, on the extracted parasitics of every net that repair has not
+touched. On each net with loads over the limit, it puts one repeater halfway between the driver and those
+loads' centre, driving them and any other load nearer that centre than the driver. A pin over the limit
+at a driver's own output is left to sizing, and clock nets to the tree. The repeater's new nets are then
+estimated and routed like any other repair's.
+
+Run top-eco-repeat-1 is one such round on top-rebuild-3's eco database (scratch clone, the change of
+commit 8bfd934 with one round, 8 threads, 3,939 s). Its log::
+
+  eco: slew over the limit at the driver pin _55902_/Y, left to sizing
+  eco: slew over the limit at the driver pin u_frame_map.entry[44][0]$_SDFFCE_PN0P_/QN, left to sizing
+  eco: repeater slew_repeater4517 on net4292 at 90.583 122.22 um for 3 loads over the slew limit, driving 3
+  eco: repeater slew_repeater4518 on net3840 at 71.198 124.47 um for 1 loads over the slew limit, driving 1
+  eco: repeater slew_repeater4519 on _05186_ at 88.605 138.785 um for 4 loads over the slew limit, driving 4
+  eco: repeater slew_repeater4520 on net4291 at 107.581 121.95 um for 3 loads over the slew limit, driving 3
+  eco: repeater slew_repeater4521 on net1240 at 270.642 124.423 um for 25 loads over the slew limit, driving 44
+  eco: repeater slew_repeater4522 on access_phase\[11\] at 37.146 125.615 um for 2 loads over the slew limit, driving 2
+  eco: repeater slew_repeater4523 on u_intake.d_delta\[19\] at 93.839 122.451 um for 1 loads over the slew limit, driving 1
+  eco: 7 slew repeaters
+  eco: 49 cells added, resized or moved
+
+Setup repair then worked on 226 endpoints (30 cells resized, 1 cloned), hold repair added 6 buffers, and
+the round moved 4 port registers to nearer leaves, among them u_intake.i0_data[89] and [90]. The route
+ended with 0 violations at its first attempt (758,338 um).
+
+Sign-off's slack, electrical and clocks checks on it (run top-repeat-signoff-1: ``signoff run
+signoff/drv_top.toml --only slack,electrical,clocks -j 6``, in the scratch clone, so no sign-off):
+
+======================================== ============================== ==============================
+Item                                     top-signoff-6                  top-repeat-signoff-1
+======================================== ============================== ==============================
+setup, func, SS                          -99.1 ps on 134 endpoints      -39.2 ps on 59 endpoints
+                                         (3,606 ps in all)              (890 ps in all)
+worst setup path                         rst_n into u_reg_core          u_reg_core.access_addr[0] into
+                                         .ctl_wdata[15], via wire4292   u_frame_map.read_data[2]
+setup, func, TT / FF                     +117.1 / +187.5 ps             +143.8 / +187.4 ps
+hold, shift, SS                          -2.0 ps on 2 endpoints         -2.2 ps on 2 endpoints
+dac window through the lane view, SS     -3.8 setup / -3.1 ps hold      -3.8 / -3.1 ps
+slew, pins over at SS / TT / FF          24 / 21 / 32 (worst 502.0 ps)  0 / 0 / 0 (worst 319.1 ps)
+core_clk port skew, SS                   52.3 ps, 2 registers over      41.2 ps, none over
+======================================== ============================== ==============================
+
+Both electrical and clocks then fail only on their pending rows, which name misses that no longer occur.
+The round's worst slew, 319.1 ps at wire4377/A, is 0.9 ps inside the limit.
+
+The full eco on the committed flow
+----------------------------------
+
+Run top-eco-repeat-2 is the top's eco stage as commit 8bfd934 has it (two rounds, repeaters) from
+top-rebuild-3's detailed route, in a scratch clone on 6 threads where make uses 12. (b)
+
+(b) filled when the run ends.
+
+What this does not show
+-----------------------
+
+- The top has not been built by make on commit 8bfd934: its eco stage is out of date there, and the
+  sign-off runs of record (top-signoff-6 and top-signoff-7) stay those of top-rebuild-3.
+- top-eco-repeat-1 is a third round on a database that two rounds without repeaters made; the committed
+  flow makes two rounds with them.
+- The repeater's new nets are estimated from placement like any repair's, and can detour as net4292 did;
+  the step reads only the extraction of the database it starts from.
+- The shift-mode hold on cmd_data[83] and the dac window are not touched by this change.
+
+Top scan shift on top-rebuild-3
+-------------------------------
+
+Run top-scan-shift-7 is ``make check-scan-shift LEVEL=drv_top SCAN_SHIFT_STAGE=final`` at commit 7745de3
+on the final databases of top-rebuild-3 and lane-rebuild-7, with the top's new limit of 14,400 s:
+15 chains, 5,706 shift cycles, every bit out as shifted in, and scan_out low whenever scan_en is low::
+
+  scan_shift: 15 chains, 5706 shift cycles, 0 with errors, 0 idle samples with scan_out not low
+  scan_shift: simulation took 7182 s
+  scan_shift: PASS
+
+The simulation took 7,182 s, 18 s under the old limit that top-scan-shift-6 ran past.
