@@ -127,6 +127,22 @@ top-rebuild-3's detailed route, in a scratch clone on 6 threads where make uses 
 
 (b) filled when the run ends.
 
+The lane's eco on the committed flow
+------------------------------------
+
+Run lane-rebuild-8 is ``make flow-lane THREADS=8`` at commit 8bfd934, which found only the lane's eco and
+views out of date (the eco's script and settings changed; the lane names no repeater). The eco took
+7,272 s and the views 153 s. Against lane-rebuild-7's files, compared byte for byte: the eco and final
+databases, DEF, netlist, abstract and slow Liberty are the same; the three SPEF views differ only in their
+``*DATE`` line; the GDS differs only in its records' timestamps; and the fast and typical Liberty views hold
+the same lines in another order (sorted, they are equal), so the timing model writer does not keep its
+order from run to run. The top's clock tree stage follows the bytes of the slow and fast views, so the new
+order would have made make rebuild the top from its tree (about five hours here) for no change; the fast
+and typical views of lane-rebuild-7, which the same stage wrote from the same database, were put back.
+With them, every top stage up to the final stage is current at commit 8bfd934 and only its eco is out of
+date (each stage's signature computed again by its own command, to a scratch file). Lane-signoff-9 stands
+for this database, which is lane-rebuild-7's.
+
 What this does not show
 -----------------------
 
@@ -137,6 +153,8 @@ What this does not show
 - The repeater's new nets are estimated from placement like any repair's, and can detour as net4292 did;
   the step reads only the extraction of the database it starts from.
 - The shift-mode hold on cmd_data[83] and the dac window are not touched by this change.
+- A stage that follows a lane view follows its bytes, and the timing model writer's order is not stable
+  from run to run; a lane rebuild that changes nothing can therefore still rebuild the top.
 
 Top scan shift on top-rebuild-3
 -------------------------------
