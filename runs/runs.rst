@@ -70,6 +70,8 @@ top-eco-gr-2              (note)    drv_top   eco, stopped   -539.3 gr    -2,942
 top-eco-adj0              (note)    drv_top   eco, stopped   n/a          n/a            n/a    congestion  n/a   20,186 region
 top-eco-repeat-1          (note)    drv_top   eco, routed    -574.0 flow  -40,465 flow   -6.2   0           0     20,186 region
 top-repeat-signoff-1      (note)    drv_top   sign-off part  -39.2        -890 SS        -3.1   0           n/a   20,186 region
+top-eco-repeat-2          (note)    drv_top   eco, routed    -582.8 flow  -40,384 flow   -6.2   0           0     20,186 region
+top-repeat-signoff-2      (note)    drv_top   sign-off part  -57.9        -1,301 SS      -3.1   0           n/a   20,186 region
 lane-rebuild-8            8bfd934   drv_lane  eco, routed    -121.4 flow  -7,436 flow    -10.4  0           0     7,593 region
 ========================= ========= ========= ============== ============ ============== ====== =========== ===== ============
 
@@ -107,6 +109,6 @@ Lane-rebuild-7 is the lane built again by make on a new machine's empty build fo
 
 Lane-signoff-9, top-rebuild-3 and top-signoff-6 are one ``make signoff`` at commit 8e3f1d9 on the build folder of the session before (runs/top_estimates.rst). Lane-signoff-9 is the lane's sign-off run again on lane-rebuild-7 (SIGNOFF PASS, 28 checks, lane-signoff-8's figures). Top-rebuild-3 is the top from its detailed route through the eco on placement estimates, on top-rebuild-2's global route; its slack, TNS and hold are the flow's at SS on the extraction of round 1's routed result, before round 2's repair, in the flow constraints with their flow-only scan paths, and its DRC is the eco route's count. Top-signoff-6 is the sign-off run of record on it: SIGNOFF OPEN, 27 checks; setup at SS in func, TNS the sum over the 134 missing endpoints, hold the dac window at SS. Top-signoff-7 is the same database signed off again with ``--record`` (``-j 10``, its own --out) once the pending rows held its figures (those of commit cbfe53c, written before it started and committed after), which wrote them to runs/signoff.csv: SIGNOFF OPEN, 26 checks passed and the record check not applicable, with top-signoff-6's figures. Flat-timing-5 and level-targets-5 are the same command's checks/flat_timing.sh and checks/level_targets.sh on lane-signoff-9 and top-signoff-6: func setup at SS, hold the worst of func and shift at SS (shift, 2 endpoints); the level targets miss as before only on the top's utilization (41.6% routed) and the plain column. Top-scan-shift-6 is the same command's scan shift of the top with its lanes, stopped at its 7,200 s limit and so failed (runs/top_estimates.rst).
 
-Top-scan-shift-7 is ``make check-scan-shift LEVEL=drv_top SCAN_SHIFT_STAGE=final`` at commit 7745de3 on the final databases of top-rebuild-3 and lane-rebuild-7, with the top's limit at 14,400 s: it passed, 15 chains, in 7,182 s of simulation. Detour-probe-1 is flow/detour_probe.tcl on top-rebuild-3's final database against its detailed route. Top-eco-gr-1, top-eco-scale-1, top-eco-gr-2, top-eco-adj0 and top-eco-repeat-1 are single eco rounds on top-rebuild-3's eco database in scratch clones of commit 7745de3, each with the change that runs/top_repeaters.rst names, on 8 threads; the first four were stopped or stopped themselves before their route. Top-eco-scale-1's WNS and TNS are its setup repair's own final figures (1,012 endpoints); top-eco-gr-2's are on global-route estimates ("gr") before its setup repair, in the flow constraints with their flow-only scan outputs; top-eco-repeat-1's are the flow's at SS on the extraction before its repair. Top-repeat-signoff-1 is the sign-off command's slack, electrical and clocks checks alone on top-eco-repeat-1 (``--only``, so no sign-off): setup at SS in func, TNS the sum over its 59 missing endpoints, hold the dac window at SS; slew and port skew pass. Lane-rebuild-8 is ``make flow-lane`` at commit 8bfd934, which ran the lane's eco and views again: its databases came out byte for byte as lane-rebuild-7's, so its slack, TNS and hold are lane-rebuild-7's, and lane-signoff-9 stands for it; the earlier fast and typical Liberty views, equal but for line order, were put back (runs/top_repeaters.rst).
+Top-scan-shift-7 is ``make check-scan-shift LEVEL=drv_top SCAN_SHIFT_STAGE=final`` at commit 7745de3 on the final databases of top-rebuild-3 and lane-rebuild-7, with the top's limit at 14,400 s: it passed, 15 chains, in 7,182 s of simulation. Detour-probe-1 is flow/detour_probe.tcl on top-rebuild-3's final database against its detailed route. Top-eco-gr-1, top-eco-scale-1, top-eco-gr-2, top-eco-adj0 and top-eco-repeat-1 are single eco rounds on top-rebuild-3's eco database in scratch clones of commit 7745de3, each with the change that runs/top_repeaters.rst names, on 8 threads; the first four were stopped or stopped themselves before their route. Top-eco-scale-1's WNS and TNS are its setup repair's own final figures (1,012 endpoints); top-eco-gr-2's are on global-route estimates ("gr") before its setup repair, in the flow constraints with their flow-only scan outputs; top-eco-repeat-1's are the flow's at SS on the extraction before its repair. Top-repeat-signoff-1 is the sign-off command's slack, electrical and clocks checks alone on top-eco-repeat-1 (``--only``, so no sign-off): setup at SS in func, TNS the sum over its 59 missing endpoints, hold the dac window at SS; slew and port skew pass. Top-eco-repeat-2 is the eco stage of commit 8bfd934 (two rounds with repeaters) from top-rebuild-3's detailed route in a scratch clone on 6 threads; its slack, TNS and hold are the flow's at SS on the extraction of round 1's routed result, before round 2's repair, and top-repeat-signoff-2 is the sign-off command's slack, electrical and clocks checks alone on it: setup at SS in func over 99 endpoints, hold the dac window at SS, one pin 0.2 ps over the slew limit at SS and port skew 51.4 ps at SS. Lane-rebuild-8 is ``make flow-lane`` at commit 8bfd934, which ran the lane's eco and views again: its databases came out byte for byte as lane-rebuild-7's, so its slack, TNS and hold are lane-rebuild-7's, and lane-signoff-9 stands for it; the earlier fast and typical Liberty views, equal but for line order, were put back (runs/top_repeaters.rst).
 
 Records: Sizing the lane (tones.rst), First placement of both levels (first_place.rst), Placement repair and lane views (placement_repair.rst), Top clock tree and global route probe (top_tree_probe.rst), Lane clock tree, routing and first full sign-off (lane_signoff_trial.rst), Flow to GDS and the top's routing probes (flow_to_gds.rst), The top routed, its first sign-off run and flat timing (top_route.rst), Rebuild from a clean checkout, the top's grid and the eco stage (rebuild.rst), Repair cells, the eco's parasitics, the strip's lowest rail and the memories' clock (repair_cells.rst), The eco in rounds (eco_rounds.rst), The top rebuilt on the lane's views, the scan-enable slew and the lockup crossings (top_rebuild.rst), A new machine: the lane rebuilt, and the cause of the top's GRT-0703 stop (new_machine.rst), The top's eco on placement estimates (top_estimates.rst), Routed detours and slew repeaters in the top's eco (top_repeaters.rst).

@@ -123,9 +123,34 @@ The full eco on the committed flow
 ----------------------------------
 
 Run top-eco-repeat-2 is the top's eco stage as commit 8bfd934 has it (two rounds, repeaters) from
-top-rebuild-3's detailed route, in a scratch clone on 6 threads where make uses 12. (b)
+top-rebuild-3's detailed route, in a scratch clone on 6 threads where make uses 12, on the lane views of
+lane-rebuild-7. It took 12,498 s, of which about 33 min were spent held while another top route ran, since
+two do not fit in memory. Round 1 put 2 repeaters (net3840, and net1240 for 22 scan-enable loads), found
+399 setup endpoints, resized 60 cells, added 38 hold buffers and moved 14 port registers; its route hit
+DRT-1231 twice and ended clean at the third attempt, as top-rebuild-3's did. Round 2 put 5 repeaters
+(net4291 among them) and changed 61 cells; its route ended clean at the first attempt (758,192 um).
 
-(b) filled when the run ends.
+Sign-off's slack, electrical and clocks checks on it (run top-repeat-signoff-2, ``--only``, ``-j 4``):
+
+======================================== ============================== ==============================
+Item                                     top-signoff-6                  top-repeat-signoff-2
+======================================== ============================== ==============================
+setup, func, SS                          -99.1 ps on 134 endpoints      -57.9 ps on 99 endpoints
+                                         (3,606 ps in all)              (1,301 ps in all), worst rst_n
+                                                                        into gen_dispatch[0].u_dispatch
+                                                                        .st_phase[12]
+setup, func, TT / FF                     +117.1 / +187.5 ps             +137.1 / +183.3 ps
+hold, shift, SS                          -2.0 ps on 2 endpoints         +0.3 ps, met
+slew, pins over at SS / TT / FF          24 / 21 / 32 (worst 502.0 ps)  1 / 0 / 0 (320.2 ps at
+                                                                        u_intake.m_delta[19]/D)
+core_clk port skew, SS / TT / FF         52.3 / 47.8 / 46.0 ps          51.4 / 47.0 / 45.1 ps, 2 registers
+                                                                        over at SS
+======================================== ============================== ==============================
+
+The third round that top-eco-repeat-1 added on top of two rounds did better on setup and slew than these
+two rounds with repeaters, so the top's eco now runs three rounds (flow/settings/drv_top/eco.tcl, commit
+after 8bfd934). The port registers move in the first round only, and here u_intake.i0_data[89] and [90]
+again found no nearer leaf; in top-eco-repeat-1 they moved because that scratch round was a first round.
 
 The lane's eco on the committed flow
 ------------------------------------
@@ -148,8 +173,9 @@ What this does not show
 
 - The top has not been built by make on commit 8bfd934: its eco stage is out of date there, and the
   sign-off runs of record (top-signoff-6 and top-signoff-7) stay those of top-rebuild-3.
-- top-eco-repeat-1 is a third round on a database that two rounds without repeaters made; the committed
-  flow makes two rounds with them.
+- top-eco-repeat-1 is a third round on a database that two rounds without repeaters made, and
+  top-eco-repeat-2 ran on 6 threads where make uses 12; the three rounds that the committed flow now makes
+  have not run.
 - The repeater's new nets are estimated from placement like any repair's, and can detour as net4292 did;
   the step reads only the extraction of the database it starts from.
 - The shift-mode hold on cmd_data[83] and the dac window are not touched by this change.

@@ -35,3 +35,8 @@ set eco_setup_options {-skip_buffer_removal}
 # 7 on those nets and left no pin over the limit at sign-off's three corners (run top-eco-repeat-1,
 # runs/top_repeaters.rst)
 set eco_repeater_cell BUFx12f_ASAP7_75t_R
+
+# three rounds: the eco of commit 8bfd934 (two rounds, repeaters) left setup at -57.9 ps on 99 endpoints and
+# one pin 0.2 ps over the slew limit at SS (run top-repeat-signoff-2); a third round with repeaters on two
+# rounds without them left -39.2 ps on 59 endpoints and no pin over (run top-repeat-signoff-1)
+set eco_rounds 3
