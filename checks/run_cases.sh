@@ -13,12 +13,38 @@ mkdir -p "$out_dir"
 cases=(tests/cases/${check}_*.tcl)
 [ -f "${cases[0]}" ] || { echo "run_cases: FAIL cannot run: no cases for $check"; exit 2; }
 
+# A flat timing case may name its own sessions in a line '# sessions: MODE:CORNER ...', so that it can
+# judge an item at a corner where the design passes it; the check's own input then runs every session
+# that the cases name.
+case_sessions() {
+  sed -n -E 's/^# sessions: (.*)$/\1/p' "$1" | head -n 1
+}
+own_sessions=""
+if [ "$check" = flat_timing ]; then
+  for file in "${cases[@]}"; do
+    for session in $(case_sessions "$file") $FLAT_TIMING_SESSIONS; do
+      case " $own_sessions " in
+        *" $session "*) ;;
+        *) own_sessions="${own_sessions:+$own_sessions }$session" ;;
+      esac
+    done
+  done
+fi
+
 run() {
   local name="$1"
   shift
+  local sessions="${FLAT_TIMING_SESSIONS:-}"
+  if [ "$check" = flat_timing ]; then
+    if [ "$name" = own ]; then
+      sessions="$own_sessions"
+    elif [ -n "$(case_sessions "$1")" ]; then
+      sessions="$(case_sessions "$1")"
+    fi
+  fi
   rm -rf "${out_dir:?}/$name"
   mkdir -p "$out_dir/$name"
-  env "$out_variable=$out_dir/$name" bash "checks/$check.sh" "$@" > "$out_dir/$name.log" 2>&1
+  env "$out_variable=$out_dir/$name" FLAT_TIMING_SESSIONS="$sessions" bash "checks/$check.sh" "$@" > "$out_dir/$name.log" 2>&1
 }
 
 # the check's own input and each bad input, two at a time

@@ -336,7 +336,7 @@ The sign-off command itself judges the routing layers (``routing``, with the top
 Bad inputs
 ~~~~~~~~~~
 
-``make check-flat-timing-cases`` and ``make check-level-targets-cases`` (checks/run_cases.sh) run a check on the sign-off output and on each bad input in tests/cases, two at a time. The flat timing cases run in func at SS only. Each case names the item that it must fail, and that item must pass on the sign-off output, or the case counts as failed.
+``make check-flat-timing-cases`` and ``make check-level-targets-cases`` (checks/run_cases.sh) run a check on the sign-off output and on each bad input in tests/cases, two at a time. The flat timing cases run in func at SS, unless a case names its own sessions in a line ``# sessions: MODE:CORNER``; the sign-off output then runs every session that the cases name. Each case names the item that it must fail, and that item must pass on the sign-off output, or the case counts as failed.
 
 ================================= ================================================================ =========================
 Case                              Bad input                                                        Item that must fail
@@ -344,6 +344,7 @@ Case                              Bad input                                     
 flat_timing_lane_netlist.tcl      the lane's netlist left out                                      ``link``
 flat_timing_spef_cut.tcl          the parasitics of ``u_lane2`` cut after half of their nets       ``annotation``
 flat_timing_fclk_late.tcl         60 ps more on the top's wire to the ``fclk0`` pin                ``window0_hold``
+flat_timing_fclk_late_ff.tcl      the same, judged at FF, where the design meets window0_hold      ``window0_hold`` at FF
 flat_timing_lclk_skew.tcl         100 ps more on the clock wire to the valid launch flop of        ``lclk3_skew``
                                   ``u_lane3``
 level_targets_channel.tcl         ``u_lane0`` placed 1.5 um further west                           ``drv_top channel0``
