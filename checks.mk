@@ -38,7 +38,7 @@ check-scan-shift-cases: build/drv_lane/5_gpl.odb
 check-flat-timing:
 	bash checks/flat_timing.sh
 
-# each bad input must fail its own item where the sign-off runs pass it, in func at SS
+# each bad input must fail its own item where the sign-off runs pass it, in func at SS or in the sessions that the case names
 check-flat-timing-cases:
 	bash checks/run_cases.sh flat_timing
 

@@ -54,7 +54,7 @@ lane_checks=$!
 step "drv_top to GDS" make flow-top THREADS="$THREADS"
 wait "$lane_run"
 
-# the top's scan shift (about an hour on one core) beside its sign-off run; flat timing and the level
+# the top's scan shift (about two hours on one core) beside its sign-off run; flat timing and the level
 # targets read both levels' sign-off runs
 step "drv_top scan shift" make check-scan-shift LEVEL=drv_top SCAN_SHIFT_STAGE=final &
 top_scan=$!
