@@ -194,3 +194,89 @@ on the final databases of top-rebuild-3 and lane-rebuild-7, with the top's new l
   scan_shift: PASS
 
 The simulation took 7,182 s, 18 s under the old limit that top-scan-shift-6 ran past.
+
+The top built by make on the committed eco
+------------------------------------------
+
+Run top-rebuild-4 is ``make flow-top THREADS=12`` at commit 013d9f1. Before it, each stage's signature
+was computed again by its own command into a scratch file: only the top's eco was out of date. The eco
+ran its three rounds from the detailed route in 8,739 s; round 1's route needed three attempts after
+DRT-1231 stops, rounds 2 and 3 one each. The eco routes ended with no violation, and afterwards every stage
+was current again.
+
+======= ================================== ========== ============ ============== =========================
+Round   Read before repair (flow, SS)       Slew pins  Repeaters    Hold endpoints Cells added, resized
+                                                                                   or moved
+======= ================================== ========== ============ ============== =========================
+1       the detailed route, not extracted  148        2            60             276
+2       round 1's route: -582.8 ps         21         5            3              61
+3       round 2's route: -589.9 ps,        10         1            2              31
+        TNS -38,309 ps, hold -6.2 ps
+======= ================================== ========== ============ ============== =========================
+
+The flow's worst setup reading is the flow-only scan outputs (scan_out[10] and [13]), which the sign-off
+modes constrain otherwise. Round 1 moved 14 command-link registers to nearer leaves; it again found none
+for ``u_intake.i0_data[89]`` and ``[90]`` (53.7 ps off the mean). Round 3's setup repair stopped with
+RSZ-0062.
+
+The lane's sign-off run had to be made again on the lane's GDS of lane-rebuild-8, whose bytes differ from
+lane-rebuild-7's only in timestamps. Without that run, the top's first sign-off run (top-signoff-8) failed
+levels ("no run of its own has judged this GDS"), and its power counted the lanes only by their Liberty:
+41.5 mW, where the lanes' own runs give 97.1 mW. Run lane-signoff-10 is ``signoff run
+signoff/drv_lane.toml -j 10`` on that GDS. Its verdict is SIGNOFF PASS with 28 checks, in 855 s, with
+lane-signoff-9's figures: setup +5.0 ps, hold +5.1 ps, 13.90 mW.
+
+Top-signoff-8 is ``signoff run signoff/drv_top.toml -j 12`` on top-rebuild-4. Its verdict is SIGNOFF FAIL:
+electrical passed, so its pending row had to go; levels and the lanes' power were as above; and record
+found setup and power outside 2%. The pending rows were rewritten from its figures. Run top-signoff-9 is
+the same command with ``--record``, which renewed runs/signoff.csv; its verdict is below.
+
+============================== ============================ ============================
+Item (SS unless named)          top-signoff-6 (rebuild-3)    top-signoff-8 (rebuild-4)
+============================== ============================ ============================
+setup, func                     -99.1 ps, 134 endpoints,     -36.0 ps, 35 endpoints,
+                                3,606 ps in all              456 ps in all
+setup, func, TT and FF          +117.1 / +187.5 ps           +137.0 / +183.1 ps
+hold, shift                     -2.0 ps on 2 endpoints       -0.3 ps on 1 (cmd_valid into
+                                                             u_intake.timer_ok)
+slew, pins over SS / TT / FF    24 / 21 / 32 (502 ps)        0 / 0 / 0 (worst 312.6 ps SS,
+                                                             318.8 ps FF)
+core_clk port skew SS/TT/FF     52.3 / 47.8 / 46.0 ps        51.6 / 47.16 / 45.3 ps
+dac window via the lane view    -3.8 / -3.1 ps               -3.8 / -3.1 ps
+============================== ============================ ============================
+
+The worst setup path is now the register read-back decode: ``u_reg_core.access_addr[0]`` through five
+fan-out buffers, an OA211 (157 ps) and four AND and OR levels into ``u_frame_map.read_data[2]``, -36.0 ps.
+After it come the frame map's entry 31 and 39 registers on the same address bit, the frequency table's
+lookup (-13.2 ps) and the synchronous reset's fan-out from ``rst_n`` (-10.4 ps). The path is logic depth,
+which the eco's resizing cannot remove. The fix belongs in the RTL: a register stage in the read-back,
+which the register port's request and acknowledge allow. That has not been made.
+
+Flat timing of the two runs (run flat-timing-6: ``checks/flat_timing.sh`` on lane-signoff-10 and
+top-signoff-8, which hold the same layout and parasitics as top-signoff-9). Func setup at SS is -36.0 ps
+on 35 endpoints, the top's own misses read flat. Func hold at SS is -1.5 ps on 20 endpoints: the dac window
+at the top pins, -1.2 to -1.5 ps in each lane, with setup +1.7 to +2.0 ps. Shift hold at SS is -0.45 ps on
+1 endpoint, cmd_valid into ``u_intake.timer_ok`` (a report_checks probe in a session of the check, run
+probe-shift-hold-1). Everything else is met at TT and FF. Core_clk insertion is 508.5 ps with 73.9 ps of
+skew, lclk 165.3 ps with 29.2 ps, and the latency 13.96 ns; all pass.
+
+Level-targets-6 (``checks/level_targets.sh`` on the same two runs) gives the same figures as level-targets-5,
+except the top's routed utilization, 41.7% (41.6%). The top's starting utilization (34.3% against 52%) and
+the plain column (15.12 um) still fail.
+
+The flat timing cases on the same two runs (run flat-timing-cases-7): the late fclk0 judged at FF failed
+window0_hold at -45.1 ps, where the design has +17.3 ps; the lane netlist left out, the parasitics cut and
+the lclk skew failed their items; the late fclk0 at SS again proves nothing, since the design's own
+window0_hold at SS misses by 1.5 ps. The level targets' three cases failed their items as they must (run
+level-targets-cases-6).
+
+What this does not show
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- The read-back decode's register stage is not made, so the setup miss at SS stands; whether the eco can
+  then meet the rest (the frequency table's lookup and the reset's fan-out, -13.2 and -10.4 ps) is not known.
+- The two command-link registers over the port-skew limit and the shift hold on cmd_valid were not worked
+  on here.
+- The dac window through the lane's view is unchanged; its cause is in the lane's view, as before.
+- Flat timing, level targets and the cases read top-signoff-8's output, not top-signoff-9's: the same
+  layout, netlist and parasitics, which the sign-off command writes from the same build.
