@@ -278,5 +278,6 @@ What this does not show
 - The two command-link registers over the port-skew limit and the shift hold on cmd_valid were not worked
   on here.
 - The dac window through the lane's view is unchanged; its cause is in the lane's view, as before.
-- Flat timing, level targets and the cases read top-signoff-8's output, not top-signoff-9's: the same
-  layout, netlist and parasitics, which the sign-off command writes from the same build.
+- Flat timing, level targets and the cases read top-signoff-8's output, not top-signoff-9's. Both runs
+  read the same build: their netlists are byte for byte the same, and their SPEF at each corner differ only
+  in the date line (compared with cmp and diff).
