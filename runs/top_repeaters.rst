@@ -270,6 +270,13 @@ the lclk skew failed their items; the late fclk0 at SS again proves nothing, sin
 window0_hold at SS misses by 1.5 ps. The level targets' three cases failed their items as they must (run
 level-targets-cases-6).
 
+Run top-scan-shift-8 is ``make check-scan-shift LEVEL=drv_top SCAN_SHIFT_STAGE=final`` on the final
+databases of top-rebuild-4 and lane-rebuild-8, on one core beside top-signoff-8::
+
+  scan_shift: 15 chains, 5706 shift cycles, 0 with errors, 0 idle samples with scan_out not low
+  scan_shift: simulation took 6319 s
+  scan_shift: PASS
+
 What this does not show
 ~~~~~~~~~~~~~~~~~~~~~~~
 
