@@ -83,7 +83,7 @@ probe-shift-hold-1        (note)    block     probe          n/a          n/a   
 level-targets-6           1a0d44e   block     level targets  n/a          n/a            n/a    n/a         n/a   n/a
 flat-timing-cases-7       1a0d44e   block     bad inputs     n/a          n/a            n/a    n/a         n/a   n/a
 level-targets-cases-6     1a0d44e   block     bad inputs     n/a          n/a            n/a    n/a         n/a   n/a
-top-scan-shift-8          013d9f1   block     scan shift     n/a          n/a            n/a    n/a         n/a   n/a
+top-scan-shift-8          1a0d44e   block     scan shift     n/a          n/a            n/a    n/a         n/a   n/a
 ========================= ========= ========= ============== ============ ============== ====== =========== ===== ============
 
 The two sizing runs were made on the lane RTL as it stood just before commit 8d7343f, which committed it with the TONES default that they decided. Their only difference is the TONES value.
