@@ -277,6 +277,33 @@ databases of top-rebuild-4 and lane-rebuild-8, on one core beside top-signoff-8:
   scan_shift: simulation took 6319 s
   scan_shift: PASS
 
+A probe of the read-back's timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register port's address register ``u_reg_core.access_addr`` is loaded only in the IDLE state, and
+the two tables take a read or write only in EXECUTE, which follows DECODE. So the address changes at
+least two edges before any table register takes it, and a multicycle of two cycles from it into the
+tables' registers is true by the state machine. Run mcp-probe-1 is a scratch clone of commit e2d7279
+whose sdc/drv_top.tcl adds, in func mode only::
+
+  set_multicycle_path -setup 2 -from $table_address -to $table_registers
+  set_multicycle_path -hold 1 -from $table_address -to $table_registers
+
+Here $table_address is ``u_reg_core*access_addr*``, and $table_registers are the D pins of the frame
+map's entries and read data and of the frequency table's entries and read data. It ran ``signoff run
+signoff/drv_top.toml -j 12 --only slack,exceptions,sdc`` on top-rebuild-4's database, which was built
+without the exception.
+
+- Setup at SS reads -13.2 ps on 23 endpoints (110.7 ps in all), where top-signoff-9 read -36.0 ps on 35.
+- What remains is the frequency table's lookup (``u_freq_table.lookup_index[1]`` into
+  ``lookup_frequency[19]``, -13.2 ps), the synchronous reset's fan-out from ``rst_n`` (-10.4 ps and
+  less, 12 endpoints) and the frame map's entry 31 from ``u_reg_core.state[2]`` (-2.7 ps and less).
+- The exceptions and sdc checks pass with the exception.
+
+The exception is not committed: it needs its proof, a bench assertion that the address is stable in the
+cycle before every table read or write, and it changes the top's constraints, so the top must be built
+again from its floorplan, about 5.5 hours here.
+
 What this does not show
 ~~~~~~~~~~~~~~~~~~~~~~~
 
