@@ -51,3 +51,17 @@ check-level-targets-cases:
 
 # the project's own checks of the signed-off levels, run after the sign-off command at both levels
 signoff-checks: check-flat-timing check-level-targets check-flat-timing-cases check-level-targets-cases
+
+# the proof of the two-cycle path from the register port's address into the tables (sdc/drv_top.tcl), and its
+# bad input, which must fail the proof
+.PHONY: check-table-address check-table-address-cases
+check-table-address:
+	bash checks/table_address.sh
+
+check-table-address-cases: check-table-address
+	@for case in tests/cases/table_address_*.sed; do \
+	  TABLE_ADDRESS_OUT=build/checks/table_address_cases/$$(basename $$case .sed) bash checks/table_address.sh $$case; \
+	  status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "$$case: the proof did not fail (status $$status)"; exit 1; fi; \
+	  echo "$$case: failed as it must"; \
+	done

@@ -40,6 +40,7 @@ step "drv_top early sign-off" signoff run signoff/drv_top.toml -j "$THREADS" --e
 step "level targets cases on the placed levels" env SIGNOFF_LANE=build/ci/drv_lane.early SIGNOFF_TOP=build/ci/drv_top.early \
   make check-level-targets-cases
 step "four-state reset check" make check-reset-x-cases
+step "table address proof and its bad input" make check-table-address-cases
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

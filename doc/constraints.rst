@@ -168,7 +168,12 @@ lclkN registers of lane N                              ``u_core_reset_sync``    
 
 The first eight rows are in the lane, the rest in the top. The held address and data are named at their source, because synthesis can rebuild some of the core side's address registers under names of its own (six of them had no name in a trial synthesis). At the top each lane is a Liberty view, so the last two rows end at the lane's pins, and the lane's own constraints cover the synchronizers inside it. The patterns name the synchronizer instances and registers with a wildcard between the levels of the hierarchy (``u_out_fifo*u_write_ptr_sync*stage1*/D``), so they match whichever separator synthesis puts into the flat names.
 
-The only other exceptions are the case analysis of the modes, the logically exclusive clocks of the flow files, and the two multicycles of the output window.
+Register table index
+--------------------
+
+The register port's address register ``u_reg_core.access_addr`` is loaded only in the IDLE state. The frame map and the frequency table take its low six bits, the table index, only in EXECUTE, which always follows DECODE. So the index is stable in the cycle before every table read or write, and the path from those six registers into the tables' entries and read registers (2,080 D pins) has two cycles: a multicycle of 2 for setup, with the hold check left at the launch edge (-hold 1). ``checks/table_address.sh`` proves the property by k-induction on ``drv_reg_core`` (sby with yices, depth 4), and fails on the bad input ``tests/cases/table_address_skip_decode.sed``, a state machine that goes from IDLE straight to EXECUTE. The exception applies in func and in the flow files. Without it the read-back decode missed setup by 36.0 ps at SS (run top-signoff-9); with it applied by sign-off to the same layout, those paths pass (run mcp-probe-1). The names of the six registers come from the top's synthesis, which keeps them at present; a synthesis that renames them leaves the patterns matching nothing, which the sign-off command's sdc check fails.
+
+The only other exceptions are the case analysis of the modes, the logically exclusive clocks of the flow files, the two multicycles of the output window and the table index's multicycle.
 
 Timing views
 ------------

@@ -286,6 +286,11 @@ The bench builds with the RTL, the SRAM models and its own files::
 
 A run is then, for example, ``obj_dir/Vdrv_tb +test=starts +seed=3 +period_ns=0.9412``. ``+verbose`` prints FIFO delays and resets, ``+trace`` prints every start that the model releases, and ``+keep_going`` prints up to 40 failures before the run ends.
 
+Proof of the table index's multicycle
+-------------------------------------
+
+``make check-table-address`` (checks/table_address.sh) proves by k-induction (sby with yices, depth 4) that the register port's table index is stable in the cycle before every table read or write: a wrapper around ``drv_reg_core`` (checks/table_address_proof.sv) starts in a core reset, leaves every other input free, and asserts that whenever ``table_read``, ``map_write`` or ``freq_write`` is high, ``table_index`` equals its value one cycle earlier. That is the proof of the two-cycle path in the top's constraints (doc/constraints.rst, Register table index). The check passes only on a proof; a failed assertion is a miss, and a model without its one assertion, a bad input that changes nothing, a missing tool or an undecided proof cannot run. ``make check-table-address-cases`` also runs the bad input ``tests/cases/table_address_skip_decode.sed`` (IDLE straight to EXECUTE), which must fail the proof; CI runs both. On the RTL as it stands (last changed at commit 4e28724) the proof passed and the bad input failed it at step 3, each in under a second.
+
 Checks of the signed-off levels
 -------------------------------
 

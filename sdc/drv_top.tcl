@@ -208,4 +208,16 @@ if {$timing_mode ne "shift"} {
 
   # nor have the crossings into cfg_clk
   set_false_path -hold -from [get_clocks core_clk] -to [concat $acknowledge_first $ready_first $held_read_data]
+
+  # The register port's address is loaded only in IDLE, and the frame map and frequency table take its low six
+  # bits (the table index) only in EXECUTE, which follows DECODE: the index is stable in the cycle before every
+  # table read or write (proved by checks/table_address.sh), so the path from it into the tables' registers has
+  # two cycles; the hold check stays at the launch edge
+  set table_address {}
+  foreach bit {0 1 2 3 4 5} {
+    lappend table_address {*}[get_cells -hierarchical "u_reg_core*access_addr?${bit}?\$*"]
+  }
+  set table_registers [get_pins -hierarchical {u_frame_map.entry*/D u_frame_map.read_data*/D u_freq_table.frequency*/D u_freq_table.read_data*/D}]
+  set_multicycle_path -setup 2 -from $table_address -to $table_registers
+  set_multicycle_path -hold 1 -from $table_address -to $table_registers
 }
