@@ -85,6 +85,7 @@ flat-timing-cases-7       1a0d44e   block     bad inputs     n/a          n/a   
 level-targets-cases-6     1a0d44e   block     bad inputs     n/a          n/a            n/a    n/a         n/a   n/a
 top-scan-shift-8          1a0d44e   block     scan shift     n/a          n/a            n/a    n/a         n/a   n/a
 mcp-probe-1               (note)    drv_top   sign-off part  -13.2        -111 SS        -3.1   n/a         n/a   20,186 region
+mcp-probe-2               58960b9   drv_top   sign-off part  -13.2        -111 SS        -3.1   n/a         n/a   20,186 region
 ========================= ========= ========= ============== ============ ============== ====== =========== ===== ============
 
 The two sizing runs were made on the lane RTL as it stood just before commit 8d7343f, which committed it with the TONES default that they decided. Their only difference is the TONES value.
@@ -123,6 +124,6 @@ Lane-signoff-9, top-rebuild-3 and top-signoff-6 are one ``make signoff`` at comm
 
 Top-scan-shift-7 is ``make check-scan-shift LEVEL=drv_top SCAN_SHIFT_STAGE=final`` at commit 7745de3 on the final databases of top-rebuild-3 and lane-rebuild-7, with the top's limit at 14,400 s: it passed, 15 chains, in 7,182 s of simulation. Detour-probe-1 is flow/detour_probe.tcl on top-rebuild-3's final database against its detailed route. Top-eco-gr-1, top-eco-scale-1, top-eco-gr-2, top-eco-adj0 and top-eco-repeat-1 are single eco rounds on top-rebuild-3's eco database in scratch clones of commit 7745de3, each with the change that runs/top_repeaters.rst names, on 8 threads; the first four were stopped or stopped themselves before their route. Top-eco-scale-1's WNS and TNS are its setup repair's own final figures (1,012 endpoints); top-eco-gr-2's are on global-route estimates ("gr") before its setup repair, in the flow constraints with their flow-only scan outputs; top-eco-repeat-1's are the flow's at SS on the extraction before its repair. Top-repeat-signoff-1 is the sign-off command's slack, electrical and clocks checks alone on top-eco-repeat-1 (``--only``, so no sign-off): setup at SS in func, TNS the sum over its 59 missing endpoints, hold the dac window at SS; slew and port skew pass. Top-eco-repeat-2 is the eco stage of commit 8bfd934 (two rounds with repeaters) from top-rebuild-3's detailed route in a scratch clone on 6 threads; its slack, TNS and hold are the flow's at SS on the extraction of round 1's routed result, before round 2's repair, and top-repeat-signoff-2 is the sign-off command's slack, electrical and clocks checks alone on it: setup at SS in func over 99 endpoints, hold the dac window at SS, one pin 0.2 ps over the slew limit at SS and port skew 51.4 ps at SS. Lane-rebuild-8 is ``make flow-lane`` at commit 8bfd934, which ran the lane's eco and views again: its databases came out byte for byte as lane-rebuild-7's, so its slack, TNS and hold are lane-rebuild-7's, and lane-signoff-9 stands for it; the earlier fast and typical Liberty views, equal but for line order, were put back (runs/top_repeaters.rst).
 
-Flat-timing-cases-6 is ``checks/run_cases.sh flat_timing`` on lane-signoff-9 and top-signoff-6 with the case flat_timing_fclk_late_ff of commit c4ed4a7 (the late fclk0 judged at FF): it failed window0_hold at FF as it must (-45.1 ps, where the design has +17.3 ps); the SS case again proved nothing. Top-rebuild-4 is ``make flow-top THREADS=12`` at commit 013d9f1, in which only the top's eco was out of date: three eco rounds with slew repeaters in 8,739 s; its slack, TNS and hold are the flow's at SS on the extraction of round 2's routed result, before round 3's repair, in the flow constraints with their flow-only scan paths, and its DRC is the eco route's count. Lane-signoff-10 is the lane's sign-off run on the lane GDS of lane-rebuild-8 (SIGNOFF PASS, 28 checks, lane-signoff-9's figures), which the top's levels check needs. Top-signoff-8 is the top's sign-off run on top-rebuild-4 before the pending rows were rewritten (SIGNOFF FAIL: the slew row no longer needed, levels and power before lane-signoff-10, and record); top-signoff-9 is the run of record, with ``--record``, at commit 1a0d44e with the rewritten rows (SIGNOFF OPEN, 27 checks passed; open: slack and clocks; runs/excerpts/top-signoff-9.txt). Setup is at SS in func, TNS the sum over the 35 missing endpoints, hold the dac window at SS. Flat-timing-6, level-targets-6, flat-timing-cases-7 and level-targets-cases-6 are the project's checks and their bad inputs on lane-signoff-10 and top-signoff-8 (flat_timing_fclk_late again proves nothing at SS, every other case failed its item as it must), whose layout and parasitics are those of top-signoff-9; flat-timing-6's hold is the dac window at the top pins at SS. Probe-shift-hold-1 is a report_checks probe in a shift SS session of the flat timing check (a scratch input, not a case): the one shift hold miss is cmd_valid into ``u_intake.timer_ok``, -0.45 ps (runs/top_repeaters.rst). Top-scan-shift-8 is ``make check-scan-shift LEVEL=drv_top SCAN_SHIFT_STAGE=final`` on the final databases of top-rebuild-4 and lane-rebuild-8, started beside top-signoff-8 on one core: it passed, 15 chains, 5,706 shift cycles, in 6,319 s of simulation. Mcp-probe-1 is sign-off's slack, exceptions and sdc checks on top-rebuild-4 from a scratch clone of commit e2d7279 whose top constraints add a two-cycle multicycle from the register port's address register into the two tables' registers, not committed (runs/top_repeaters.rst).
+Flat-timing-cases-6 is ``checks/run_cases.sh flat_timing`` on lane-signoff-9 and top-signoff-6 with the case flat_timing_fclk_late_ff of commit c4ed4a7 (the late fclk0 judged at FF): it failed window0_hold at FF as it must (-45.1 ps, where the design has +17.3 ps); the SS case again proved nothing. Top-rebuild-4 is ``make flow-top THREADS=12`` at commit 013d9f1, in which only the top's eco was out of date: three eco rounds with slew repeaters in 8,739 s; its slack, TNS and hold are the flow's at SS on the extraction of round 2's routed result, before round 3's repair, in the flow constraints with their flow-only scan paths, and its DRC is the eco route's count. Lane-signoff-10 is the lane's sign-off run on the lane GDS of lane-rebuild-8 (SIGNOFF PASS, 28 checks, lane-signoff-9's figures), which the top's levels check needs. Top-signoff-8 is the top's sign-off run on top-rebuild-4 before the pending rows were rewritten (SIGNOFF FAIL: the slew row no longer needed, levels and power before lane-signoff-10, and record); top-signoff-9 is the run of record, with ``--record``, at commit 1a0d44e with the rewritten rows (SIGNOFF OPEN, 27 checks passed; open: slack and clocks; runs/excerpts/top-signoff-9.txt). Setup is at SS in func, TNS the sum over the 35 missing endpoints, hold the dac window at SS. Flat-timing-6, level-targets-6, flat-timing-cases-7 and level-targets-cases-6 are the project's checks and their bad inputs on lane-signoff-10 and top-signoff-8 (flat_timing_fclk_late again proves nothing at SS, every other case failed its item as it must), whose layout and parasitics are those of top-signoff-9; flat-timing-6's hold is the dac window at the top pins at SS. Probe-shift-hold-1 is a report_checks probe in a shift SS session of the flat timing check (a scratch input, not a case): the one shift hold miss is cmd_valid into ``u_intake.timer_ok``, -0.45 ps (runs/top_repeaters.rst). Top-scan-shift-8 is ``make check-scan-shift LEVEL=drv_top SCAN_SHIFT_STAGE=final`` on the final databases of top-rebuild-4 and lane-rebuild-8, started beside top-signoff-8 on one core: it passed, 15 chains, 5,706 shift cycles, in 6,319 s of simulation. Mcp-probe-1 is sign-off's slack, exceptions and sdc checks on top-rebuild-4 from a scratch clone of commit e2d7279 whose top constraints add a two-cycle multicycle from the register port's address register into the two tables' registers, not committed (runs/top_repeaters.rst). Mcp-probe-2 is the same three checks at commit 58960b9, which commits the exception with its proof: the same figures, and exceptions and sdc pass; the top is not built on that commit.
 
 Records: Sizing the lane (tones.rst), First placement of both levels (first_place.rst), Placement repair and lane views (placement_repair.rst), Top clock tree and global route probe (top_tree_probe.rst), Lane clock tree, routing and first full sign-off (lane_signoff_trial.rst), Flow to GDS and the top's routing probes (flow_to_gds.rst), The top routed, its first sign-off run and flat timing (top_route.rst), Rebuild from a clean checkout, the top's grid and the eco stage (rebuild.rst), Repair cells, the eco's parasitics, the strip's lowest rail and the memories' clock (repair_cells.rst), The eco in rounds (eco_rounds.rst), The top rebuilt on the lane's views, the scan-enable slew and the lockup crossings (top_rebuild.rst), A new machine: the lane rebuilt, and the cause of the top's GRT-0703 stop (new_machine.rst), The top's eco on placement estimates (top_estimates.rst), Routed detours and slew repeaters in the top's eco (top_repeaters.rst).

@@ -300,15 +300,20 @@ without the exception.
   less, 12 endpoints) and the frame map's entry 31 from ``u_reg_core.state[2]`` (-2.7 ps and less).
 - The exceptions and sdc checks pass with the exception.
 
-The exception is not committed: it needs its proof, a bench assertion that the address is stable in the
-cycle before every table read or write, and it changes the top's constraints, so the top must be built
-again from its floorplan, about 5.5 hours here.
+Commit 58960b9 then committed the exception with its proof. checks/table_address.sh proves by
+k-induction on ``drv_reg_core`` that the table index is stable in the cycle before every table read or
+write. Its bad input, IDLE straight to EXECUTE, fails the proof at step 3. CI runs both.
+
+Run mcp-probe-2 is the same three checks at that commit. Its figures are mcp-probe-1's, and the exceptions
+and sdc checks pass. The change puts every top stage from the floorplan out of date (signatures computed
+again), so the top is to be built again from there, about 5.5 hours here. That has not run.
 
 What this does not show
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-- The read-back decode's register stage is not made, so the setup miss at SS stands; whether the eco can
-  then meet the rest (the frequency table's lookup and the reset's fan-out, -13.2 and -10.4 ps) is not known.
+- The top has not been built on the table index's multicycle, so the setup miss of record stands; whether
+  the flow then meets the rest (the frequency table's lookup and the reset's fan-out, -13.2 and -10.4 ps)
+  is not known.
 - The two command-link registers over the port-skew limit and the shift hold on cmd_valid were not worked
   on here.
 - The dac window through the lane's view is unchanged; its cause is in the lane's view, as before.
