@@ -249,8 +249,8 @@ The worst setup path is now the register read-back decode: ``u_reg_core.access_a
 fan-out buffers, an OA211 (157 ps) and four AND and OR levels into ``u_frame_map.read_data[2]``, -36.0 ps.
 After it come the frame map's entry 31 and 39 registers on the same address bit, the frequency table's
 lookup (-13.2 ps) and the synchronous reset's fan-out from ``rst_n`` (-10.4 ps). The path is logic depth,
-which the eco's resizing cannot remove. The fix belongs in the RTL: a register stage in the read-back,
-which the register port's request and acknowledge allow. That has not been made.
+which the eco's resizing cannot remove. The state machine already gives those paths two cycles; the next
+section shows what that exception gains.
 
 Flat timing of the two runs (run flat-timing-6: ``checks/flat_timing.sh`` on lane-signoff-10 and
 top-signoff-8, which hold the same layout and parasitics as top-signoff-9). Func setup at SS is -36.0 ps
