@@ -204,18 +204,16 @@ ran its three rounds from the detailed route in 8,739 s; round 1's route needed 
 DRT-1231 stops, rounds 2 and 3 one each. The eco routes ended with no violation, and afterwards every stage
 was current again.
 
-======= ================================== ========== ============ ============== =========================
-Round   Read before repair (flow, SS)       Slew pins  Repeaters    Hold endpoints Cells added, resized
-                                                                                   or moved
-======= ================================== ========== ============ ============== =========================
-1       the detailed route, not extracted  148        2            60             276
-2       round 1's route: -582.8 ps         21         5            3              61
-3       round 2's route: -589.9 ps,        10         1            2              31
-        TNS -38,309 ps, hold -6.2 ps
-======= ================================== ========== ============ ============== =========================
+===== ======================================================== ========= ========= ============== =============
+Round Read before repair (flow, SS)                            Slew pins Repeaters Hold endpoints Cells changed
+===== ======================================================== ========= ========= ============== =============
+1     the detailed route, not extracted                        148       2         60             276
+2     round 1's route: -582.8 ps                               21        5         3              61
+3     round 2's route: -589.9 ps, TNS -38,309 ps, hold -6.2 ps 10        1         2              31
+===== ======================================================== ========= ========= ============== =============
 
 The flow's worst setup reading is the flow-only scan outputs (scan_out[10] and [13]), which the sign-off
-modes constrain otherwise. Round 1 moved 14 command-link registers to nearer leaves; it again found none
+modes constrain otherwise. Cells changed counts those added, resized or moved. Round 1 moved 14 command-link registers to nearer leaves; it again found none
 for ``u_intake.i0_data[89]`` and ``[90]`` (53.7 ps off the mean). Round 3's setup repair stopped with
 RSZ-0062.
 
