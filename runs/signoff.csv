@@ -19,17 +19,17 @@ drv_lane,wire_length_um,218379
 drv_top,bench_frame_ops_per_cycle,2
 drv_top,bench_samples_per_cycle,2
 drv_top,bench_start_latency_ns,13.6286
-drv_top,cell_area_um2,7940.36
+drv_top,cell_area_um2,7963
 drv_top,core_area_um2,55305.9
 drv_top,die_area_um2,56115.5
-drv_top,excepted_endpoints,706
-drv_top,exceptions,28
+drv_top,excepted_endpoints,4866
+drv_top,exceptions,30
 drv_top,hold_slack_ns,-0.003138
 drv_top,max_delays_ns,0.9412
-drv_top,multicycles,-1
+drv_top,multicycles,2
 drv_top,period_ns,0.9412
-drv_top,power_mw,97.0696
-drv_top,setup_slack_ns,-0.035985
+drv_top,power_mw,97.1018
+drv_top,setup_slack_ns,-0.065719
 drv_top,synth_cells,50425
 drv_top,timed_endpoints,35562
-drv_top,wire_length_um,758233
+drv_top,wire_length_um,758346
