@@ -71,6 +71,23 @@ finds in one more pass; that is not yet written. The reset's fan-out from ``rst_
 (-33.1 ps, 32 endpoints, where top-signoff-9 read -10.4 ps); the other misses are the slot_lag registers
 from ``l3_release[1]`` (6 endpoints) and the four lanes' ``dac_data[32]`` and ``[33]`` through the view.
 
+The project's checks on this build
+----------------------------------
+
+Flat-timing-7 is ``make check-flat-timing`` on lane-signoff-10 and top-signoff-10, in 592 s:
+
+- func setup at SS -65.7 ps on 38 endpoints (520.2 ps in all), the top's own misses read flat;
+- func hold at SS -1.5 ps on 21 endpoints, the dac window's hold at the top pins (-1.2 to -1.5 ps, with
+  setup +1.7 to +2.0 ps);
+- shift hold now passes at every corner (+4.0 ps at SS), and func timing at TT (+8.1 ps) and FF (+12.7 ps);
+- core_clk insertion 509.6 ps and skew 80.5 ps, lclk 165.3 ps and 29.2 ps, latency 13.96 ns: all pass.
+
+Level-targets-7 misses as before on the top's utilization (34.3% at the start, 41.8% routed, against 52%)
+and the plain column (15.12 um); the SLVT shares are 24.1% (lane), 8.8% (top) and 19.7% (block).
+Flat-timing-cases-8 and level-targets-cases-7 ran the bad inputs on the same runs: flat_timing_fclk_late
+again proves nothing at SS, where the design's own window hold misses; every other case failed its item as
+it must (flat_timing_fclk_late_ff at -45.1 ps).
+
 The dac window through the lane's view
 --------------------------------------
 
