@@ -32,7 +32,8 @@ Round Read before repair (flow, SS)                             Slew pins Repeat
 
 The worst readings are the flow-only scan outputs. Round 1 moved 14 command-link registers to nearer
 leaves and again found none for ``u_intake.i0_data[89]`` and ``[90]`` (54.1 ps off the mean). Each
-round's setup repair ended with only those scan outputs below zero (RSZ-0062).
+round's setup repair stopped with RSZ-0062 and 10 endpoints below zero; its summary names only the worst,
+a flow-only scan output, so the core_clk endpoints among them do not show in the log.
 
 Top-signoff-10 is ``signoff run signoff/drv_top.toml -j 12 --record`` on this build, with the pending
 rows of top-signoff-9, in 1,857 s. Its verdict is SIGNOFF OPEN: 27 checks passed; open: slack and clocks.
@@ -64,12 +65,15 @@ loads at 191 ps of slew. The eco made that path: round 1 added the BUFx16f ``wir
 ``_70589_``, round 2 sized ``_70589_`` from INVx2 to INVx3, and round 3 swapped it to the SL flavour.
 
 Corr-probe-1 times the path on the final database, in the flow's constraints, once with the eco's round-3
-extraction (of round 2's route) and once with the sign-off run's SS parasitics. Both read -65.7 ps. So the
-two extractions agree. Either the miss came with round 3's route, or round 3's repair did not see it there,
-and the eco reads nothing after its last route. The next eco should read its last route and repair what it
-finds in one more pass; that is not yet written. The reset's fan-out from ``rst_n`` is the second family
-(-33.1 ps, 32 endpoints, where top-signoff-9 read -10.4 ps); the other misses are the slot_lag registers
-from ``l3_release[1]`` (6 endpoints) and the four lanes' ``dac_data[32]`` and ``[33]`` through the view.
+extraction (of round 2's route) and once with the sign-off run's SS parasitics. Both read -65.7 ps, so the
+two extractions agree. Corr-probe-2 times it on round 2's routed database with the same round-3
+extraction, as round 3's repair saw it: -88.6 ps, with ``_70589_`` as INVx3 of the L flavour taking 174 ps.
+So round 3's repair saw the path and gained 22.9 ps on it, 22.2 ps of them at the inverter's flavour swap, and then stopped (RSZ-0062):
+the path's length is its placement, which the eco keeps. The fix belongs before the eco, where the wire
+that round 1 split (``_69224_``'s net, from x = 181 to 272 um) can still move its loads. The reset's
+fan-out from ``rst_n`` is the second family (-33.1 ps, 32 endpoints, where top-signoff-9 read -10.4 ps);
+the other misses are the slot_lag registers from ``l3_release[1]`` (6 endpoints) and the four lanes'
+``dac_data[32]`` and ``[33]`` through the view.
 
 The project's checks on this build
 ----------------------------------
