@@ -98,6 +98,7 @@ flat-timing-7             c9b732a   block     sign-off, flat -65.7        -520.2
 level-targets-7           c9b732a   block     level targets  n/a          n/a            n/a    n/a         n/a   n/a
 flat-timing-cases-8       c9b732a   block     bad inputs     n/a          n/a            n/a    n/a         n/a   n/a
 level-targets-cases-7     c9b732a   block     bad inputs     n/a          n/a            n/a    n/a         n/a   n/a
+top-scan-shift-9          c9b732a   block     scan shift     n/a          n/a            n/a    n/a         n/a   n/a
 ========================= ========= ========= ============== ============ ============== ====== =========== ===== ============
 
 The two sizing runs were made on the lane RTL as it stood just before commit 8d7343f, which committed it with the TONES default that they decided. Their only difference is the TONES value.
@@ -138,6 +139,6 @@ Top-scan-shift-7 is ``make check-scan-shift LEVEL=drv_top SCAN_SHIFT_STAGE=final
 
 Flat-timing-cases-6 is ``checks/run_cases.sh flat_timing`` on lane-signoff-9 and top-signoff-6 with the case flat_timing_fclk_late_ff of commit c4ed4a7 (the late fclk0 judged at FF): it failed window0_hold at FF as it must (-45.1 ps, where the design has +17.3 ps); the SS case again proved nothing. Top-rebuild-4 is ``make flow-top THREADS=12`` at commit 013d9f1, in which only the top's eco was out of date: three eco rounds with slew repeaters in 8,739 s; its slack, TNS and hold are the flow's at SS on the extraction of round 2's routed result, before round 3's repair, in the flow constraints with their flow-only scan paths, and its DRC is the eco route's count. Lane-signoff-10 is the lane's sign-off run on the lane GDS of lane-rebuild-8 (SIGNOFF PASS, 28 checks, lane-signoff-9's figures), which the top's levels check needs. Top-signoff-8 is the top's sign-off run on top-rebuild-4 before the pending rows were rewritten (SIGNOFF FAIL: the slew row no longer needed, levels and power before lane-signoff-10, and record); top-signoff-9 is the run of record, with ``--record``, at commit 1a0d44e with the rewritten rows (SIGNOFF OPEN, 27 checks passed; open: slack and clocks; runs/excerpts/top-signoff-9.txt). Setup is at SS in func, TNS the sum over the 35 missing endpoints, hold the dac window at SS. Flat-timing-6, level-targets-6, flat-timing-cases-7 and level-targets-cases-6 are the project's checks and their bad inputs on lane-signoff-10 and top-signoff-8 (flat_timing_fclk_late again proves nothing at SS, every other case failed its item as it must), whose layout and parasitics are those of top-signoff-9; flat-timing-6's hold is the dac window at the top pins at SS. Probe-shift-hold-1 is a report_checks probe in a shift SS session of the flat timing check (a scratch input, not a case): the one shift hold miss is cmd_valid into ``u_intake.timer_ok``, -0.45 ps (runs/top_repeaters.rst). Top-scan-shift-8 is ``make check-scan-shift LEVEL=drv_top SCAN_SHIFT_STAGE=final`` on the final databases of top-rebuild-4 and lane-rebuild-8, started beside top-signoff-8 on one core: it passed, 15 chains, 5,706 shift cycles, in 6,319 s of simulation. Mcp-probe-1 is sign-off's slack, exceptions and sdc checks on top-rebuild-4 from a scratch clone of commit e2d7279 whose top constraints add a two-cycle multicycle from the register port's address register into the two tables' registers, not committed (runs/top_repeaters.rst). Mcp-probe-2 is the same three checks at commit 58960b9, which commits the exception with its proof: the same figures, and exceptions and sdc pass; the top is not built on that commit.
 
-Top-rebuild-5 is ``make flow-top THREADS=12`` at commit c9b732a, on which the table index's multicycle put every top stage from the floorplan out of date: three eco rounds with slew repeaters; its slack, TNS and hold are the flow's at SS on the extraction of round 2's routed result, before round 3's repair, in the flow constraints with their flow-only scan paths, and its DRC is the eco route's count. Top-signoff-10 is the sign-off run of record on it, with ``--record`` (SIGNOFF OPEN, 27 checks passed; open: slack and clocks; runs/excerpts/top-signoff-10.txt): setup at SS in func, TNS the sum over the 38 missing endpoints, hold the dac window at SS. Corr-probe-1 times top-signoff-10's worst path on the final database in the flow's constraints with the eco's round-3 extraction and with the sign-off run's SS parasitics; both read -65.7 ps. Corr-probe-2 times the same path on round 2's routed database with the round-3 extraction, as round 3's repair read it: -88.6 ps. Launch-root-probe-1 is the lane's clock tree stage in a scratch clone from lane-rebuild-8's placed database, with and without one buffer at the lclk mux ahead of the launch buffers, its window read on placement parasitics. Dac-bits-probe-1 is a report_checks session on mcp-probe-2's layout and parasitics (top-rebuild-4) that splits each of lane 0's 65 window paths at SS into the lane arc and the top's part: its WNS and hold are the window's worst setup and hold. Skew-probe-1 reads the clock of ``u_intake.i0_data[89]`` and ``[90]`` on top-rebuild-5's final database with the eco's round-1 extraction; reparent-probe-1 moves their leaf one level up on placement estimates (runs/table_index.rst). Flat-timing-7, level-targets-7, flat-timing-cases-8 and level-targets-cases-7 are the project's checks and their bad inputs on lane-signoff-10 and top-signoff-10: func setup at SS, hold the dac window at the top pins at SS; shift hold now passes at every corner (+4.0 ps at SS); the level targets miss as before on the top's utilization (41.8% routed) and the plain column; flat_timing_fclk_late again proves nothing at SS, and every other case failed its item as it must.
+Top-rebuild-5 is ``make flow-top THREADS=12`` at commit c9b732a, on which the table index's multicycle put every top stage from the floorplan out of date: three eco rounds with slew repeaters; its slack, TNS and hold are the flow's at SS on the extraction of round 2's routed result, before round 3's repair, in the flow constraints with their flow-only scan paths, and its DRC is the eco route's count. Top-signoff-10 is the sign-off run of record on it, with ``--record`` (SIGNOFF OPEN, 27 checks passed; open: slack and clocks; runs/excerpts/top-signoff-10.txt): setup at SS in func, TNS the sum over the 38 missing endpoints, hold the dac window at SS. Corr-probe-1 times top-signoff-10's worst path on the final database in the flow's constraints with the eco's round-3 extraction and with the sign-off run's SS parasitics; both read -65.7 ps. Corr-probe-2 times the same path on round 2's routed database with the round-3 extraction, as round 3's repair read it: -88.6 ps. Launch-root-probe-1 is the lane's clock tree stage in a scratch clone from lane-rebuild-8's placed database, with and without one buffer at the lclk mux ahead of the launch buffers, its window read on placement parasitics. Dac-bits-probe-1 is a report_checks session on mcp-probe-2's layout and parasitics (top-rebuild-4) that splits each of lane 0's 65 window paths at SS into the lane arc and the top's part: its WNS and hold are the window's worst setup and hold. Skew-probe-1 reads the clock of ``u_intake.i0_data[89]`` and ``[90]`` on top-rebuild-5's final database with the eco's round-1 extraction; reparent-probe-1 moves their leaf one level up on placement estimates (runs/table_index.rst). Flat-timing-7, level-targets-7, flat-timing-cases-8 and level-targets-cases-7 are the project's checks and their bad inputs on lane-signoff-10 and top-signoff-10: func setup at SS, hold the dac window at the top pins at SS; shift hold now passes at every corner (+4.0 ps at SS); the level targets miss as before on the top's utilization (41.8% routed) and the plain column; flat_timing_fclk_late again proves nothing at SS, and every other case failed its item as it must. Top-scan-shift-9 is ``make check-scan-shift LEVEL=drv_top SCAN_SHIFT_STAGE=final`` on the final databases of top-rebuild-5 and lane-rebuild-8, started beside top-signoff-10 on one core: it passed, 15 chains, 5,706 shift cycles, in 6,201 s of simulation.
 
 Records: Sizing the lane (tones.rst), First placement of both levels (first_place.rst), Placement repair and lane views (placement_repair.rst), Top clock tree and global route probe (top_tree_probe.rst), Lane clock tree, routing and first full sign-off (lane_signoff_trial.rst), Flow to GDS and the top's routing probes (flow_to_gds.rst), The top routed, its first sign-off run and flat timing (top_route.rst), Rebuild from a clean checkout, the top's grid and the eco stage (rebuild.rst), Repair cells, the eco's parasitics, the strip's lowest rail and the memories' clock (repair_cells.rst), The eco in rounds (eco_rounds.rst), The top rebuilt on the lane's views, the scan-enable slew and the lockup crossings (top_rebuild.rst), A new machine: the lane rebuilt, and the cause of the top's GRT-0703 stop (new_machine.rst), The top's eco on placement estimates (top_estimates.rst), Routed detours and slew repeaters in the top's eco (top_repeaters.rst), The top built on the table index's multicycle, and where the dac window is lost (table_index.rst).

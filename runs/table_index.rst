@@ -92,6 +92,13 @@ Flat-timing-cases-8 and level-targets-cases-7 ran the bad inputs on the same run
 again proves nothing at SS, where the design's own window hold misses; every other case failed its item as
 it must (flat_timing_fclk_late_ff at -45.1 ps).
 
+Top-scan-shift-9 is ``make check-scan-shift LEVEL=drv_top SCAN_SHIFT_STAGE=final`` on the final databases
+of this build and of lane-rebuild-8, on one core beside the sign-off run::
+
+  scan_shift: 15 chains, 5706 shift cycles, 0 with errors, 0 idle samples with scan_out not low
+  scan_shift: simulation took 6201 s
+  scan_shift: PASS
+
 The dac window through the lane's view
 --------------------------------------
 
