@@ -51,7 +51,9 @@ module drv_lane_regs #(
   logic                 env_refused;
   logic                 immediate;
   logic                 entry_word;
+  logic                 fill_valid;
   logic                 fill_write;
+  logic                 fill_refused;
   logic [2:0]           status_set;
   logic [2:0]           status_clear;
   logic [2:0]           status_q;
@@ -108,7 +110,7 @@ module drv_lane_regs #(
   assign read_word = offset[2:0];
 
   // sticky status, a new event wins over the clear
-  assign status_set = {overlap, env_refused, fifo_drift};
+  assign status_set = {overlap, env_refused | fill_refused, fifo_drift};
   assign status_clear = register_write && offset == LANE_STATUS ? wdata_q[2:0] : 3'd0;
 
   always_ff @(posedge clk) begin
@@ -116,8 +118,12 @@ module drv_lane_regs #(
     else status_q <= (status_q & ~status_clear) | status_set;
   end
 
-  // fill setting survives a core reset and returns to 2 with the dac side reset
-  assign fill_write = register_write && offset == FIFO_FILL && wdata_q[3:0] >= 4'd1 && wdata_q[3:0] <= 4'd6;
+  // fill setting survives a core reset and returns to 2 with the dac side reset; at most 5, so that the
+  // read side takes each of the fifo's 8 words at least one core cycle before the write side rewrites it;
+  // a write of a valid setting while the dac side reset holds the register is refused
+  assign fill_valid = register_write && offset == FIFO_FILL && wdata_q[3:0] >= 4'd1 && wdata_q[3:0] <= 4'd5;
+  assign fill_write = fill_valid & fill_rst_n;
+  assign fill_refused = fill_valid & ~fill_rst_n;
 
   always_ff @(posedge clk) begin
     if (!fill_rst_n) fill_set_q <= 3'd2;

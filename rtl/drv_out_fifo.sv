@@ -15,6 +15,8 @@ module drv_out_fifo (
   // in both directions and the read side starting one cycle after it sees the set fill
   localparam logic [3:0] CROSSING_WORDS = 4'd3;
 
+  // 8 words: at the largest set fill, 5, and the later start, a word is read about 7 core cycles after its
+  // write, one cycle before the write side rewrites its slot
   logic [64:0]    memory_q [8];
   logic           write_run_q;
   logic [3:0]     write_ptr_q;
