@@ -41,6 +41,10 @@ read_slang {*}$slang_args {*}$sources
 setattr -unset init
 hierarchy -top $design
 
+# a register whose wire the rtl marks keep (a replicated reset) stays a register of its own
+select -set kept w:* a:keep %i
+setattr -set keep 1 @kept %ci1:+\$dff\[Q\] c:* %i
+
 # hardened levels stay as instances; the parameters that read_slang leaves on them are
 # dropped, because they are the defaults and the timer's netlist reader refuses them
 foreach module $::env(BLACK_BOXES) {
