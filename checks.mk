@@ -65,3 +65,19 @@ check-table-address-cases: check-table-address
 	  if [ $$status -ne 1 ]; then echo "$$case: the proof did not fail (status $$status)"; exit 1; fi; \
 	  echo "$$case: failed as it must"; \
 	done
+
+
+# the output fifo's slots at every FIFO_FILL value, with a delay on the write pointer ahead of its synchronizer
+# and lclk at several phases against core_clk; REGS_RTL names another register source
+.PHONY: check-fifo-slots check-fifo-slots-cases
+check-fifo-slots:
+	bash checks/fifo_slots.sh
+
+# each bad input must fail on a word read, not on a compile or run problem, where the design passes
+check-fifo-slots-cases: check-fifo-slots
+	@for case in tests/cases/fifo_slots_*.sv; do \
+	  FIFO_SLOTS_OUT=build/checks/fifo_slots/$$(basename $$case .sv) bash checks/fifo_slots.sh $$case; \
+	  status=$$?; \
+	  if [ $$status -eq 1 ]; then echo "$$case: failed as it must"; \
+	  else echo "$$case: exit $$status, where a word read out of order or time must fail it"; exit 1; fi; \
+	done
