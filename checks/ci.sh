@@ -41,6 +41,7 @@ step "level targets cases on the placed levels" env SIGNOFF_LANE=build/ci/drv_la
   make check-level-targets-cases
 step "four-state reset check" make check-reset-x-cases
 step "table address proof and its bad input" make check-table-address-cases
+step "output fifo slots and their bad input" make check-fifo-slots-cases
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
