@@ -9,7 +9,7 @@ export KIT_LIB := build/kit/lib
 export TMPDIR := /tmp
 
 .DELETE_ON_ERROR:
-.PHONY: FORCE flow-lane flow-top ci-lane-gpl check-floorplan check-floorplan-cases picture-routed
+.PHONY: FORCE flow-lane flow-top ci-lane-gpl check-floorplan check-floorplan-cases check-floorplan-top check-floorplan-top-cases picture-routed
 FORCE:
 
 DESIGN_JSON_drv_lane ?= designs/drv_lane.json
@@ -141,6 +141,7 @@ check-floorplan: build/drv_lane/5_gpl.odb
 # each bad input must fail the check
 check-floorplan-cases: build/drv_lane/5_gpl.odb
 	@for settings in tests/cases/floorplan_*.tcl; do \
+	  case $$settings in */floorplan_top_*) continue ;; esac; \
 	  log=build/drv_lane/logs/$$(basename $$settings .tcl).log; \
 	  if OVERRIDE=$$settings $(call check_targets,drv_lane,5_gpl,0) > $$log 2>&1; then \
 	    echo "$$settings: passed a bad input"; exit 1; \
@@ -148,6 +149,30 @@ check-floorplan-cases: build/drv_lane/5_gpl.odb
 	done
 
 ci-lane-gpl: build/drv_lane/5_gpl.odb check-floorplan check-floorplan-cases
+
+# the top's targets on the global placement that CI builds; known misses pass only while signoff/pending
+# lists them, and cells in the channels are judged only on the legalized top (check-floorplan)
+check-floorplan-top: build/drv_top/5_gpl.odb
+	$(call check_targets,drv_top,5_gpl,0)
+
+# each bad input of the top must fail the check on the line that its '# fails:' comment names, where the
+# top's own input passes
+check-floorplan-top-cases: check-floorplan-top
+	@status=0; \
+	for settings in tests/cases/floorplan_top_*.tcl; do \
+	  expected="$$(sed -n 's/^# fails: //p' $$settings | head -n 1)"; \
+	  log=build/drv_top/logs/$$(basename $$settings .tcl).log; \
+	  if [ -z "$$expected" ]; then \
+	    echo "$$settings: names no failing line"; status=1; \
+	  elif OVERRIDE=$$settings $(call check_targets,drv_top,5_gpl,0) > $$log 2>&1; then \
+	    echo "$$settings: passed a bad input"; status=1; \
+	  elif ! grep '^FAIL: ' $$log | grep -q -F -- "$$expected"; then \
+	    echo "$$settings: failed, but not on '$$expected' (see $$log)"; tail -n 5 $$log; status=1; \
+	  else \
+	    echo "$$settings: failed as it must"; grep '^FAIL: ' $$log; \
+	  fi; \
+	done; \
+	exit $$status
 
 # feed points of the chip's M9 for the top's sign-off, committed beside its configuration
 signoff/drv_top.sources.toml: build/drv_top/3_pdn.odb flow/power_sources.tcl flow/settings/pdn.tcl $(wildcard flow/settings/drv_top/pdn.tcl)

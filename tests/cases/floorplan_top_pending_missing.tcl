@@ -1,0 +1,3 @@
+# bad input: no list of known misses
+# fails: cannot read signoff/pending.missing
+set pending_file signoff/pending.missing
