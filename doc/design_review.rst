@@ -33,8 +33,10 @@ R9               serious   South top ports joined straight to lane pins       A 
                            have no buffer near the pin.                       buffer per south port.                        placed top
 R10              minor     Frame SRAMs rotated R90 and R270 do not fit the    Superseded by S2.                             first top placement
                            strip stacked.
-R11              minor     The top's utilization counted SRAMs and rows in    Utilization defined once: cells and macros    checks/floorplan_targets in CI
-                           different places.                                  over the region's area.
+R11              minor     The top's utilization counted SRAMs and rows in    Utilization defined once: cells and macros    floorplan target script in CI on
+                           different places.                                  over the region's area.                       both levels' global placement; the
+                                                                                                                            top's utilization fails there as a
+                                                                                                                            miss listed in signoff/pending
 R12              minor     lclk and cfg_clk chains are far shorter than the   Short domains appended to a core chain        scan shift simulation (not run yet)
                            core chains.                                       behind a lockup latch.
 R13              minor     A start between the staging writes of an entry     Staging registers and a one-cycle commit.     bench ``test=regs``
