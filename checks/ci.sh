@@ -36,6 +36,7 @@ step "drv_top function" function_checks drv_top
 step "drv_lane flow to global placement and floorplan targets" make ci-lane-gpl THREADS="$THREADS"
 step "drv_lane early sign-off" signoff run signoff/drv_lane.toml -j "$THREADS" --early build/drv_lane/5_gpl.odb --out build/ci/drv_lane.early
 step "drv_top flow to global placement on the placed lane's views" make build/drv_top/5_gpl.odb THREADS="$THREADS" LANE_VIEWS_FROM=placed
+step "drv_top floorplan targets and their bad inputs" make check-floorplan-top-cases THREADS="$THREADS" LANE_VIEWS_FROM=placed
 step "drv_top early sign-off" signoff run signoff/drv_top.toml -j "$THREADS" --early build/drv_top/5_gpl.odb --out build/ci/drv_top.early
 step "level targets cases on the placed levels" env SIGNOFF_LANE=build/ci/drv_lane.early SIGNOFF_TOP=build/ci/drv_top.early \
   make check-level-targets-cases
