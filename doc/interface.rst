@@ -240,7 +240,7 @@ At ``TONES`` = 1 the lane has one tone engine and one envelope SRAM. A start on 
 Overlap
 ~~~~~~~
 
-A start on a tone that is busy replaces whatever the tone is playing, from its first sample, and sets ``LANE_STATUS.OVERLAP``. An echo gate keeps tone 0 busy, and tone 1 too in the control role. A start on either of its tones ends the whole gate, and a control start on tone 0 takes both tones from its first sample. A tone 1 carrier load is never an overlap and never ends a gate, but it does end a plain tone 1 pulse. During a plain or target gate a plain tone 1 start plays beside it, since those gates use tone 0 alone. ``dac_valid`` stays high through silent segments.
+A start on a tone that is busy replaces whatever the tone is playing, from its first sample, and sets ``LANE_STATUS.OVERLAP``. A start released in the cycle after its tone's last sample is no overlap. An echo gate keeps tone 0 busy, and tone 1 too in the control role. A start on either of its tones ends the whole gate, and a control start on tone 0 takes both tones from its first sample. A control start also sets OVERLAP when tone 1 alone is busy. A tone 1 carrier load never ends a gate and is no overlap during one. It ends a plain tone 1 pulse, and then sets OVERLAP. During a plain or target gate a plain tone 1 start plays beside it, since those gates use tone 0 alone. ``dac_valid`` stays high through silent segments.
 
 Output FIFO
 -----------

@@ -256,7 +256,6 @@ The manual leaves the following open. The bench and the model take them as state
 * A frame store access is ordered at the one cycle with ``cmd_ready`` low between its request and its acknowledge, also when the link is idle. Words accepted before that cycle come before it. One that goes ahead of a held timer-set word may take effect in any cycle of the hold, since no word is accepted in between.
 * The model applies a held timer-set word in the cycle after the last queued start has left its queue. The design may apply it later, but before ``cmd_ready`` rises again.
 * When a lane's tone 0 queue stays due, its starts go first, and a tone 1 start that waits more than one cycle is late.
-* A control-role gate that begins while tone 1 plays a pulse ends that pulse and sets OVERLAP.
 * ``upd_target[6]`` makes a word reserved only when ``upd_valid`` is set and ``upd_broadcast`` is clear.
 * Bits outside a register's fields, and ``COMMIT``, read zero. The acknowledge of a write carries zero data.
 * The tone engines' carriers are not relied on after a core reset until a start has loaded them.
