@@ -59,7 +59,7 @@ frame store accesses            exactly one cycle with ``cmd_ready`` low between
 end of run                      every lane compared words with samples; the final status and counters read
 =============================== ================================================================================
 
-A start accepted less than 16 cycles before its time leaves its queue at most 16 cycles after its acceptance. Each run measures this delay once, from a start at lead 0 on an idle, aligned lane, and requires it to lie between 1 and 16 cycles. The model then uses it for every late start of the run, so every later start with a shorter lead must leave at exactly that delay. The RTL shows 9 cycles.
+A start accepted less than 16 cycles before its time leaves its queue at most 16 cycles after its acceptance, later only by the starts ahead of it in its queue and, for tone 1, by at most four tone 0 starts of its lane. Each run measures this delay once, from a start at lead 0 on an idle, aligned lane, and requires it to lie between 1 and 16 cycles. The model then uses it for every late start of the run, so every later start with a shorter lead must leave at exactly that delay. The RTL shows 9 cycles.
 
 Runs
 ----
@@ -255,7 +255,6 @@ The manual leaves the following open. The bench and the model take them as state
 
 * A frame store access is ordered at the one cycle with ``cmd_ready`` low between its request and its acknowledge, also when the link is idle. Words accepted before that cycle come before it. One that goes ahead of a held timer-set word may take effect in any cycle of the hold, since no word is accepted in between.
 * The model applies a held timer-set word in the cycle after the last queued start has left its queue. The design may apply it later, but before ``cmd_ready`` rises again.
-* When a lane's tone 0 queue stays due, its starts go first, and a tone 1 start that waits more than one cycle is late.
 * ``upd_target[6]`` makes a word reserved only when ``upd_valid`` is set and ``upd_broadcast`` is clear.
 * Bits outside a register's fields, and ``COMMIT``, read zero. The acknowledge of a write carries zero data.
 * The tone engines' carriers are not relied on after a core reset until a start has loaded them.
