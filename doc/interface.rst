@@ -66,7 +66,7 @@ Port                        Dir   Clock        Use
 ``ctl_wdata[31:0]``         in    core_clk     write data
 ``ctl_done``                out   core_clk     one-cycle completion of the access
 ``ctl_rdata[31:0]``         out   core_clk     read data, valid with ``ctl_done``
-``stat_active[1:0]``        out   core_clk     tone busy; bit 1 is zero at ``TONES`` = 1
+``stat_active[1:0]``        out   core_clk     tone busy, as ``TONE_STATUS``; bit 1 is zero at ``TONES`` = 1
 ``stat_error``              out   core_clk     any sticky bit of ``LANE_STATUS`` set
 ``scan_clk``                in                 scan shift clock
 ``test_mode``               in                 clock mux select
@@ -283,7 +283,7 @@ Register accesses and command words meet in the core domain. The order between a
 Register map
 ~~~~~~~~~~~~
 
-Addresses are word addresses. An unmapped address reads zero and ignores writes. Sticky status bits are cleared by writing 1. An event in the cycle of a clearing write is kept, in a status bit and in a counter alike. ``TIME_LO`` returns the time of the core cycle in which the read is done.
+Addresses are word addresses. An unmapped address reads zero and ignores writes. Bits outside the fields read zero and ignore writes. Sticky status bits are cleared by writing 1. An event in the cycle of a clearing write is kept, in a status bit and in a counter alike. ``TIME_LO`` returns the time of the core cycle in which the read is done.
 
 ================= ================== ====== =====================================================================
 Address           Name               Access Content
@@ -317,7 +317,8 @@ Offset            Name                 Access Content
 0x40 + 8e + w     ``ENTRY``            RO     entry e, word w = 0 to 4, laid out as the staging registers
 0x80              ``LANE_STATUS``      W1C    [0] FIFO, [1] REFUSED, [2] OVERLAP
 0x81              ``FIFO_FILL``        RW     [3:0] SET, 1 to 6, reset 2; [11:8] fill in use (RO)
-0x82              ``TONE_STATUS``      RO     [1:0] tone busy, set in each cycle after one in which the tone played
+0x82              ``TONE_STATUS``      RO     [1:0] tone busy, set in each cycle after one in which the tone was
+                                              busy; an echo gate keeps its tones busy through its silent segments
 ================= ==================== ====== ================================================================
 
 Staging registers are written one word at a time, and a start only ever sees whole entries. A commit takes effect in the cycle after the access is decoded. ``COMMIT`` and ``ENTRY`` words 5 to 7 read zero. Lane registers complete two cycles after ``ctl_valid``, accepted envelope accesses three. ``ctl_addr`` is ``{2'b00, offset}`` for a lane register and ``{1'b1, tone, word}`` for an envelope word.
@@ -325,7 +326,7 @@ Staging registers are written one word at a time, and a start only ever sees who
 Envelope SRAMs
 ~~~~~~~~~~~~~~
 
-A write to the envelope SRAM of an idle tone is done. A write or read of the SRAM of a busy tone completes at once, undone, reads zero, and sets ``LANE_STATUS.REFUSED``. Whether the tone is busy is judged in the cycle of the access, counting a start that arrives in that cycle. At ``TONES`` = 1 the one SRAM is busy while tone 0 or the echo gate plays, and tone 1 addresses are unmapped.
+A write to the envelope SRAM of an idle tone is done. A write or read of the SRAM of a busy tone completes two cycles after ``ctl_valid``, undone, reads zero, and sets ``LANE_STATUS.REFUSED``. Whether the tone is busy is judged in the cycle of the access, counting a start that arrives in that cycle. At ``TONES`` = 1 the one SRAM is busy while tone 0 or the echo gate plays, and tone 1 addresses are unmapped.
 
 Where requests meet
 -------------------

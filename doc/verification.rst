@@ -256,9 +256,9 @@ The manual leaves the following open. The bench and the model take them as state
 * A frame store access is ordered at the one cycle with ``cmd_ready`` low between its request and its acknowledge, also when the link is idle. Words accepted before that cycle come before it. One that goes ahead of a held timer-set word may take effect in any cycle of the hold, since no word is accepted in between.
 * The model applies a held timer-set word in the cycle after the last queued start has left its queue. The design may apply it later, but before ``cmd_ready`` rises again.
 * ``upd_target[6]`` makes a word reserved only when ``upd_valid`` is set and ``upd_broadcast`` is clear.
-* Bits outside a register's fields, and ``COMMIT``, read zero. The acknowledge of a write carries zero data.
+* The acknowledge of a write carries zero data.
 * The tone engines' carriers are not relied on after a core reset until a start has loaded them.
-* ``TONE_STATUS`` shows a tone busy from the cycle in which its start is released to the end of its pulse or gate, within the 16 cycles of slack of every status read. A tone that plays back-to-back pulses reads busy throughout.
+* ``TONE_STATUS`` shows a tone busy from the cycle in which its start is released to the end of its pulse or gate, within the 16 cycles of slack of every status read.
 * A W1C or counter write under traffic leaves a bit or count that traffic set within 16 cycles of the request unknown until the next such write with no traffic near it.
 
 What the bench cannot reach
