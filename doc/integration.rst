@@ -9,7 +9,7 @@ Bring-up sequence
 1. Start ``core_clk``, ``cfg_clk`` and every ``lclkN``, and hold all resets low for at least their minimum lengths (interface manual, Resets). ``lclkN`` must run while ``lclkN_rst_n`` is low, because the launch flops are cleared synchronously.
 2. Release the resets in any order. ``cmd_ready`` rises when the frame clear has finished, 64 cycles after the core leaves reset. The register port acknowledges nothing until its core side reports that it is ready.
 3. Write the frame map, the frequencies, the gate tables and the envelope words through the register port. Envelope words are written only while their tone is idle.
-4. Present one timer-set word to every block in the same link cycle. Each block may hold it for a different number of cycles, and all of them still agree on the time.
+4. Present one timer-set word to every block in the same link cycle, after ``cmd_ready`` has risen. Each block may hold it for a different number of cycles, and all of them still agree on the time.
 5. Set ``FIFO_FILL`` equal on every lane that must stay aligned with another, and read the fill in use back to confirm it.
 
 Sequencer rules

@@ -134,7 +134,7 @@ Time base
 
 The block time advances by one in every core cycle, modulo 2^40. After a core reset it is 0 in the first cycle in which ``cmd_ready`` is high.
 
-A timer-set word with value V that is first presented in cycle c0 makes the block time of every later cycle c equal to V + (c - c0). A word is first presented in the first cycle in which ``cmd_valid`` is high with it, that is, a cycle with ``cmd_valid`` high after a cycle with ``cmd_valid`` low or after a transfer. All blocks of the chip that see the word in the same cycle therefore agree on the time, however long each of them holds the word. The word takes effect only when every start queue and the update, lookup and carrier phase pipelines are empty. Because ``cmd_ready`` comes from a register, a timer-set word presented right after another transfer is taken at once and held inside, with ``cmd_ready`` low, while the starts already queued are released in the old time base. A word presented while ``cmd_ready`` is low is taken in the cycle after the block is empty. ``cmd_ready`` rises two cycles after the word is taken at the earliest. Either way the word then clears every frame's valid bit and the valid bit of the last accepted time. A frame store register access may go ahead of a timer-set word that is held inside.
+A timer-set word with value V that is first presented in cycle c0 makes the block time of every later cycle c equal to V + (c - c0). A word is first presented in the first cycle in which ``cmd_valid`` is high with it, that is, a cycle with ``cmd_valid`` high after a cycle with ``cmd_valid`` low or after a transfer. A word presented before the core leaves reset counts as first presented in the cycle that begins with the third ``core_clk`` edge after ``core_rst_n`` rises. All blocks of the chip that see the word in the same cycle therefore agree on the time, however long each of them holds the word. The word takes effect only when every start queue and the update, lookup and carrier phase pipelines are empty. Because ``cmd_ready`` comes from a register, a timer-set word presented right after another transfer is taken at once and held inside, with ``cmd_ready`` low, while the starts already queued are released in the old time base. A word presented while ``cmd_ready`` is low is taken in the cycle after the block is empty. ``cmd_ready`` rises two cycles after the word is taken at the earliest. Either way the word then clears every frame's valid bit and the valid bit of the last accepted time. A frame store register access may go ahead of a timer-set word that is held inside.
 
 Every comparison of two times is modular: time a is at or past time b when bit 39 of a - b is zero.
 
@@ -261,22 +261,23 @@ Reset             Minimum length     Effect
 ================= ================== ==========================================================================
 ``core_rst_n``    48 core cycles     Clears the core logic of the top and of every lane, both handshake levels
                                      of the register port and both sides of every lane's FIFO. ``cmd_ready``
-                                     is low during the reset and for the frame clear that follows it (64
-                                     cycles, writing phase 0 and time 0 into every frame), and rises 67
-                                     cycles after the release.
+                                     goes low at the fourth ``core_clk`` edge after ``core_rst_n`` falls, and
+                                     words taken up to that edge are cleared by the reset. It stays low for
+                                     the frame clear that follows the reset (64 cycles, writing phase 0 and
+                                     time 0 into every frame), and rises 67 cycles after the release.
 ``cfg_rst_n``     4 cfg_clk cycles   Clears the register port front end and both handshake levels.
 ``lclkN_rst_n``   16 lclkN cycles    Clears both sides of lane N's FIFO and its launch flops. ``lclkN`` must
                                      run.
 ================= ================== ==========================================================================
 
-The minimum lengths cover the resynchronization of each reset into the domains that it clears. During a core reset the DAC outputs are zero with valid low, and they stay so until each FIFO has restarted at its set fill. A core reset does not change ``FIFO_FILL.SET``. The ``lclk`` reset of the lane sets it to 2. A core reset clears the staging registers and the gate table.
+The minimum lengths cover the resynchronization of each reset into the domains that it clears. During a core reset the DAC outputs are zero with valid low, and they stay so until each FIFO has restarted at its set fill. A core reset does not change ``FIFO_FILL.SET``. The ``lclk`` reset of the lane sets it to 2. A core reset clears the staging registers and the gate table. A core reset leaves the envelope SRAMs unchanged.
 
 Register port
 -------------
 
 The host raises ``cfg_req`` with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` and holds them until it sees ``cfg_ack`` high. The block raises ``cfg_ack`` for one cycle for each request. ``cfg_req`` is not sampled in a cycle in which ``cfg_ack`` is high, so the host may drop it or present the next request in the cycle after the acknowledge.
 
-The handshake between the clock domains uses request and acknowledge levels that return to zero. The block acknowledges nothing while either reset is asserted or until the core side reports that it has left reset. A request that is outstanding when a core reset begins is done once after the core leaves reset, and acknowledged once. A request outstanding when a register port reset begins is lost, and the host must present it again. The access itself may still have been done in the core. Read data is held through a core reset.
+The handshake between the clock domains uses request and acknowledge levels that return to zero. The block acknowledges nothing after the third ``cfg_clk`` edge after either reset falls, until the reset has ended and the core side reports that it has left reset. A request acknowledged by the third ``cfg_clk`` edge after ``core_rst_n`` falls was done before the reset, which may clear its effect. A request still outstanding after that edge is done once after the core leaves reset, and acknowledged once, whether or not it was also done before the reset. A request still outstanding after the third ``cfg_clk`` edge after ``cfg_rst_n`` falls is lost, and the host must present it again. The access itself may still have been done in the core. Read data is held through a core reset.
 
 Register accesses and command words meet in the core domain. The order between an access and the link's words is free, except for the accesses to the frame store (``FRAME_PHASE``), which take one link cycle with ``cmd_ready`` low and are done in order with the updates around them.
 
