@@ -249,7 +249,7 @@ Each lane writes one 65-bit word (the DAC word and its valid bit) into an 8-word
 
 After a reset or restart the write side stays stopped for at least 8 cycles, and starts from word 0 once the read side has been seen idle and out of reset. The read side starts from word 0 when it sees the write pointer at the set fill or one word beyond it, so a word is launched SET + 2 or SET + 3 ``lclk`` cycles after its write, depending on the phase of the two clocks.
 
-The write side measures the fill from the read pointer, brought across by ``drv_sync``, as the write pointer less the synchronized read pointer less 3. It reads SET, or SET + 1 when the edges nearly coincide, and 0 until the read side is seen moving. Resets do not set ``LANE_STATUS.FIFO``. When the fill differs from the set value by more than one word, or the read side has not started 15 words after the write side, the FIFO restarts and ``LANE_STATUS.FIFO`` is set. A write of ``FIFO_FILL`` with a value from 1 to 6 restarts the FIFO at the new fill without setting the bit. Other values are ignored. The latency bound of the statement of work holds for SET up to 4. After an ``lclk`` pause, up to three buffered words may still be launched before the read side sees the stop.
+The write side measures the fill from the read pointer, brought across by ``drv_sync``, as the write pointer less the synchronized read pointer less 3. It reads SET, or SET + 1 when the edges nearly coincide, and 0 until the read side is seen moving. Resets do not set ``LANE_STATUS.FIFO``. When the fill differs from the set value by more than one word, or the read side has not started 15 words after the write side, the FIFO restarts and ``LANE_STATUS.FIFO`` is set. A write of ``FIFO_FILL`` whose SET field is 1 to 5 restarts the FIFO at the new fill without setting the bit. Other values are ignored, and so are the other bits of the word. A write made while the lane's ``lclk`` reset holds SET is refused (Resets). SET is at most 5 because the FIFO holds 8 words, and at 5 a word is read about one core cycle before the write side rewrites its slot. The specification's latency limit (16.94 ns) holds for SET up to 4. At SET 5 the launching ``lclk`` edge can come 18 core periods (16.94 ns) after the start's time, so in the worst ``lclk`` phases the limit is missed at the pins by the launch flop's delay. After an ``lclk`` pause, up to three buffered words may still be launched before the read side sees the stop.
 
 Resets
 ------
@@ -270,7 +270,7 @@ Reset             Minimum length     Effect
                                      run.
 ================= ================== ==========================================================================
 
-The minimum lengths cover the resynchronization of each reset into the domains that it clears. During a core reset the DAC outputs are zero with valid low, and they stay so until each FIFO has restarted at its set fill. A core reset does not change ``FIFO_FILL.SET``. The ``lclk`` reset of the lane sets it to 2. A core reset clears the staging registers and the gate table. A core reset leaves the envelope SRAMs unchanged.
+The minimum lengths cover the resynchronization of each reset into the domains that it clears. During a core reset the DAC outputs are zero with valid low, and they stay so until each FIFO has restarted at its set fill. A core reset does not change ``FIFO_FILL.SET``. The ``lclk`` reset of a lane holds SET at 2 from the second ``core_clk`` edge after ``lclkN_rst_n`` falls to the second ``core_clk`` edge after it rises. A ``FIFO_FILL`` write of a valid SET in that time is refused: it completes two cycles after ``ctl_valid`` like any lane register write, does nothing (the FIFO does not restart), and sets ``LANE_STATUS.REFUSED``. A core reset clears the staging registers and the gate table. A core reset leaves the envelope SRAMs unchanged.
 
 Register port
 -------------
@@ -316,8 +316,10 @@ Offset            Name                 Access Content
 0x04              ``STAGE_ROLE``       RW     [1:0] role
 0x05              ``COMMIT``           WO     [2:0] entry: copies the staging registers into it in one cycle
 0x40 + 8e + w     ``ENTRY``            RO     entry e, word w = 0 to 4, laid out as the staging registers
-0x80              ``LANE_STATUS``      W1C    [0] FIFO, [1] REFUSED, [2] OVERLAP
-0x81              ``FIFO_FILL``        RW     [3:0] SET, 1 to 6, reset 2; [11:8] fill in use (RO)
+0x80              ``LANE_STATUS``      W1C    [0] FIFO, [1] REFUSED (an envelope access to a busy tone, or a
+                                              ``FIFO_FILL`` write during the ``lclk`` reset), [2] OVERLAP
+0x81              ``FIFO_FILL``        RW     [3:0] SET, 1 to 5, 2 after the ``lclk`` reset; [11:8] fill in use
+                                              (RO)
 0x82              ``TONE_STATUS``      RO     [1:0] tone busy, set in each cycle after one in which the tone was
                                               busy; an echo gate keeps its tones busy through its silent segments
 ================= ==================== ====== ================================================================

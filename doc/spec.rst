@@ -95,7 +95,7 @@ Core cycle after the start time  Stage
 10 to 12                         margin for pipelining found at placement
 ================================ =====================================================
 
-The FIFO is read two or three ``lclk`` cycles after the write and the launch flop adds one, four at most. The launch flop to the pin adds about 0.11 ns. With the write at cycle 9 the bound leaves about three core cycles of margin. The table holds for starts accepted at least the minimum lead (16 cycles) ahead.
+The FIFO write of cycle 9 is made at the tenth ``core_clk`` edge after the edge that begins the start's time. The FIFO is read SET + 1 or SET + 2 ``lclk`` cycles after the write and the launch flop adds one, so the first sample is launched at most (13 + SET) core periods after the start's time: 14.12 ns at SET 2, the value after reset, and 16.00 ns at SET 4. The launch flop to the pin adds about 0.11 ns, so the bound holds for SET up to 4, with about three core cycles of margin at SET 2. At SET 5 the launching edge alone can come 18 core periods (16.94 ns) after the start's time, and the bound is then missed at the pins in the worst ``lclk`` phases. The table holds for starts accepted at least the minimum lead (16 cycles) ahead.
 
 Resets
 ------

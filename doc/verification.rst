@@ -16,7 +16,7 @@ The reference model is a bit-exact, cycle-based model of the block's function. I
 
 A timer-set word that is taken while starts are queued or in flight is held in the model until the last of them has left its queue. The queued starts are released in the old time base, and V + (c - c0) applies from the next cycle. The design may also wait for its update pipeline, so a ``TIME_LO`` read between that cycle and the next rise of ``cmd_ready`` may return either base.
 
-The model runs 64 core cycles behind the link. By then every register access that affects a cycle has been acknowledged, and the cycle in which a frame store access took effect is known. The bench compares the DAC ports against the model in the ``lclk`` domains. After each FIFO start it takes the first word with samples or valid, finds the offsets (1 to 40 core cycles) at which the model's word stream holds that word, and from then on compares every ``lclk`` word, valid or not, against the model at each offset that is still possible. A lane is aligned when one offset remains. A FIFO start is expected after each reset, each ``FIFO_FILL`` write of a value from 1 to 6 and each ``lclk`` pause, and at no other time. After ``lclk`` periods that the bench leaves out where the FIFO must not see a drift, the lane is aligned again whether or not its FIFO restarted, and ``LANE_STATUS.FIFO`` must stay clear.
+The model runs 64 core cycles behind the link. By then every register access that affects a cycle has been acknowledged, and the cycle in which a frame store access took effect is known. The bench compares the DAC ports against the model in the ``lclk`` domains. After each FIFO start it takes the first word with samples or valid, finds the offsets (1 to 40 core cycles) at which the model's word stream holds that word, and from then on compares every ``lclk`` word, valid or not, against the model at each offset that is still possible. A lane is aligned when one offset remains. A FIFO start is expected after each reset, each ``FIFO_FILL`` write of a SET from 1 to 5 and each ``lclk`` pause, and at no other time. After ``lclk`` periods that the bench leaves out where the FIFO must not see a drift, the lane is aligned again whether or not its FIFO restarted, and ``LANE_STATUS.FIFO`` must stay clear.
 
 Checks
 ~~~~~~
@@ -51,7 +51,7 @@ register reads                  every read against the model; status bits and co
                                 the model held from 16 cycles before the request to the acknowledge
 ``FIFO_FILL``                   SET as written, 2 after the lane's ``lclk`` reset, kept through a core reset;
                                 the fill in use of a running FIFO reads SET or SET + 1; a write outside 1 to
-                                6 leaves SET, and the DAC stream goes on with no FIFO start
+                                5 leaves SET, and the DAC stream goes on with no FIFO start
 frame store accesses            exactly one cycle with ``cmd_ready`` low between request and acknowledge, or
                                 cycles in which a timer-set word is held; the access is done in link order at
                                 that cycle
