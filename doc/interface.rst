@@ -159,7 +159,7 @@ The carrier phase of a start that is released in the cycle with block time R is
 
     P = phase + 2 * freq * R (modulo 2^24)
 
-where phase and freq are the values read at acceptance. A start is placed in the queue of its lane and tone. The queue head is released in the first cycle whose block time is at or past the start's time, and at most one start leaves a queue per cycle. A start accepted less than the minimum lead ahead of its time is released at most 16 cycles after its acceptance, later only by the starts ahead of it in its queue and, for tone 1, by the tone 0 starts of its lane that are due while it waits (at most four). A start released after its time is late: it sets ``STATUS.LATE``, counts in ``LATE_COUNT``, and plays with the carrier phase of its actual release cycle, so that it stays coherent with its frame. A start's time must lie less than 2^39 - 8 cycles before the block time of its acceptance. A start further in the past compares as nearly 2^39 cycles ahead a few cycles later, and waits for that time.
+where phase and freq are the values read at acceptance. A start is placed in the queue of its lane and tone. The queue head is released in the first cycle whose block time is at or past the start's time, and at most one start leaves a queue per cycle. A start accepted less than the minimum lead ahead of its time is released at most 16 cycles after its acceptance, later only by the starts ahead of it in its queue and, for tone 1, by the tone 0 starts of its lane that are due while it waits (at most four). A start released after its time is late: it sets ``STATUS.LATE``, counts in ``LATE_COUNT``, and plays with the carrier phase of its actual release cycle, so that it stays coherent with its frame. A start's time must lie less than 2^39 - 8 cycles before the block time of its acceptance. A start further in the past is taken as nearly 2^39 cycles ahead, and waits for that time.
 
 A start that is accepted at least 16 cycles before its time (the minimum lead) is released in the cycle of its time, unless an earlier start of the same queue has the same time. One start leaves for each lane per cycle. While a tone 0 start of a lane is due, it leaves first. A due tone 1 start leaves in the first cycle in which no tone 0 start of its lane is due, with the carrier phase of that cycle, and is late if it waited more than one cycle.
 
@@ -270,7 +270,7 @@ Reset             Minimum length     Effect
                                      run.
 ================= ================== ==========================================================================
 
-The minimum lengths cover the resynchronization of each reset into the domains that it clears. During a core reset the DAC outputs are zero with valid low, and they stay so until each FIFO has restarted at its set fill. A core reset does not change ``FIFO_FILL.SET``. The ``lclk`` reset of a lane holds SET at 2 from the second ``core_clk`` edge after ``lclkN_rst_n`` falls to the second ``core_clk`` edge after it rises. A ``FIFO_FILL`` write of a valid SET in that time is refused: it completes two cycles after ``ctl_valid`` like any lane register write, does nothing (the FIFO does not restart), and sets ``LANE_STATUS.REFUSED``. A core reset clears the staging registers and the gate table. A core reset leaves the envelope SRAMs unchanged.
+The minimum lengths cover the resynchronization of each reset into the domains that it clears. During a core reset the DAC outputs are zero with valid low, and they stay so until each FIFO has restarted at its set fill. A core reset does not change ``FIFO_FILL.SET``. The ``lclk`` reset of a lane holds SET at 2 from the second ``core_clk`` edge after ``lclkN_rst_n`` falls to the second ``core_clk`` edge after it rises. A ``FIFO_FILL`` write of a valid SET in that time is refused: it completes two cycles after ``ctl_valid`` like any lane register write, does nothing (the FIFO does not restart), and sets ``LANE_STATUS.REFUSED``. A core reset clears the staging registers and the gate table, and leaves the envelope SRAMs unchanged.
 
 Register port
 -------------
