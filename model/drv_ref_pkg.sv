@@ -8,6 +8,12 @@ package drv_ref_pkg;
   localparam int RING = 1024;
   localparam int READ_SLACK = 16;
   localparam bit [31:0] ID_VALUE = 32'h4452_5610;
+  localparam int FILL_MAX = 5;
+  localparam longint NEVER = 64'h3fff_ffff_ffff_ffff;
+
+  localparam int FILL_FREE = 0;
+  localparam int FILL_HELD = 1;
+  localparam int FILL_EITHER = 2;
 
   localparam int WORD_SHAPE0 = 0;
   localparam int WORD_AMP0 = 1;
@@ -151,6 +157,8 @@ package drv_ref_pkg;
     bit refused;
     bit fifo;
     int fill_set;
+    longint dac_fall[$];
+    longint dac_rise[$];
 
     string errors[$];
 
@@ -159,6 +167,8 @@ package drv_ref_pkg;
       this.tones = tones;
       this.sine = sine;
       fill_set = 2;
+      dac_fall.push_back(-1000000);
+      dac_rise.push_back(NEVER);
       for (int t = 0; t < 2; t++)
         for (int a = 0; a < 256; a++)
           env_known[t][a] = 0;
@@ -178,9 +188,52 @@ package drv_ref_pkg;
       fifo = 0;
     endfunction
 
-    // lclk reset of the lane
-    function void reset_dac();
+    // lclk reset of the lane, by the cycles in which lclk_rst_n fell and rose
+    function void reset_dac(longint cycle);
       fill_set = 2;
+      dac_fall.push_back(cycle);
+      dac_rise.push_back(NEVER);
+      while (dac_fall.size() > 16) begin
+        void'(dac_fall.pop_front());
+        void'(dac_rise.pop_front());
+      end
+    endfunction
+
+    function void release_dac(longint cycle);
+      dac_rise[dac_rise.size() - 1] = cycle;
+    endfunction
+
+    // the reset reaches the fill setting through two core_clk flops, so a change of lclk_rst_n in cycle c
+    // takes effect in cycle c + 1, c + 2 or c + 3, as the edges and the race at an edge fall
+    function int fill_hold(longint cycle);
+      foreach (dac_fall[i]) begin
+        if (cycle >= dac_fall[i] + 3 && cycle <= dac_rise[i]) return FILL_HELD;
+        if (cycle > dac_fall[i] && cycle < dac_fall[i] + 3) return FILL_EITHER;
+        if (cycle > dac_rise[i] && cycle < dac_rise[i] + 3) return FILL_EITHER;
+      end
+      return FILL_FREE;
+    endfunction
+
+    // a valid setting taken in some cycle from first to last: refused while the reset holds the register
+    function void write_fill(int value, longint first, longint last);
+      bit held;
+      bit free;
+      held = 0;
+      free = 0;
+      for (longint c = first; c <= last; c++)
+        case (fill_hold(c))
+          FILL_HELD: held = 1;
+          FILL_FREE: free = 1;
+          default: begin
+            held = 1;
+            free = 1;
+          end
+        endcase
+      if (held && free)
+        error($sformatf("bench: FIFO_FILL write taken between cycles %0d and %0d, where the lclk reset's crossing decides whether it is refused",
+                        first, last));
+      else if (held) refused = 1;
+      else if (dac_fall[dac_fall.size() - 1] < first) fill_set = value;
     endfunction
 
     function void error(string text);
@@ -773,7 +826,9 @@ package drv_ref_pkg;
       return {8'b0, phase[frame]};
     endfunction
 
-    function void write_register(bit [11:0] address, bit [31:0] data, longint cycle, longint first);
+    // first and last bound the acknowledge; a lane takes the write between taken_first and taken_last
+    function void write_register(bit [11:0] address, bit [31:0] data, longint cycle, longint first, longint taken_first,
+                                 longint taken_last);
       int lane, offset, entry;
       bit known;
       if (address == 12'h001) begin
@@ -810,7 +865,8 @@ package drv_ref_pkg;
           if (data[2]) lanes[lane].overlap = 0;
           lane_status_history[lane].set_floor(cycle);
           status_history.set_floor(cycle);
-        end else if (offset == 8'h81 && data[3:0] >= 1 && data[3:0] <= 6) lanes[lane].fill_set = int'(data[3:0]);
+        end else if (offset == 8'h81 && data[3:0] >= 1 && data[3:0] <= FILL_MAX)
+          lanes[lane].write_fill(int'(data[3:0]), taken_first, taken_last);
       end else if (address >= 12'h800) void'(envelope_access(address, 1, data, cycle, known));
       record_dynamic(cycle, 0);
     endfunction

@@ -22,6 +22,12 @@ module drv_tb;
   localparam int LCLK_RESET_MIN = 16;
   localparam int ENV_TOP = 31;
 
+  // a lane takes a register access at least 14 core cycles after cfg_req rises (the next cfg_clk edge, the
+  // request synchronizer, the access states and the lane's input register) and at least 28 before cfg_ack is
+  // seen (three cfg_clk edges of the acknowledge crossing and the bench's own sampling edge)
+  localparam int LANE_TAKE_AFTER = 14;
+  localparam int LANE_TAKE_BEFORE = 28;
+
   localparam int EV_CORE_RESET = 0;
   localparam int EV_WRITE = 1;
   localparam int EV_READ = 2;
@@ -35,6 +41,7 @@ module drv_tb;
   localparam int EV_DAC_RESET = 10;
   localparam int EV_FIFO_DRIFT = 11;
   localparam int EV_ENV_CHECK = 12;
+  localparam int EV_DAC_RELEASE = 13;
 
   localparam int TAG_LIVE = 0;
   localparam int TAG_GRACE = 1;
@@ -678,7 +685,8 @@ module drv_tb;
     case (item.kind)
       EV_CORE_RESET: model.reset_core(item.cycle);
       EV_WRITE: begin
-        model.write_register(item.address, item.data, item.cycle, item.first);
+        model.write_register(item.address, item.data, item.cycle, item.first, item.first + LANE_TAKE_AFTER,
+                             item.cycle - LANE_TAKE_BEFORE);
         if (item.address >= 12'h800)
           schedule('{cycle: item.cycle + READ_SLACK, kind: EV_ENV_CHECK, address: item.address, data: 0,
                      first: item.first - READ_SLACK, last: item.cycle + READ_SLACK, flag: 0});
@@ -703,7 +711,8 @@ module drv_tb;
         model.map_lock_value = item.data[7:0];
       end
       EV_UNLOCK_MAP: model.map_locked = 0;
-      EV_DAC_RESET: model.lanes[item.flag].reset_dac();
+      EV_DAC_RESET: model.lanes[item.flag].reset_dac(item.cycle);
+      EV_DAC_RELEASE: model.lanes[item.flag].release_dac(item.cycle);
       EV_FIFO_DRIFT: model.lanes[item.flag].fifo = 1;
       EV_ENV_CHECK: begin
         lane = int'(item.address[10:9]);
@@ -860,7 +869,7 @@ module drv_tb;
 
   // FIFO_FILL writes that restart the FIFO
   function automatic bit fill_write(bit [11:0] address, bit [31:0] data);
-    return address >= 12'h400 && address < 12'h800 && address[7:0] == 8'h81 && data[3:0] >= 1 && data[3:0] <= 6;
+    return address >= 12'h400 && address < 12'h800 && address[7:0] == 8'h81 && data[3:0] >= 1 && data[3:0] <= FILL_MAX;
   endfunction
 
   task automatic cfg_access(bit write, bit [11:0] address, bit [31:0] data, output bit [31:0] rdata, output bit lost);
@@ -1061,6 +1070,7 @@ module drv_tb;
     repeat (cycles) @(posedge lclk[lane]);
     #(period * rng.range(5, 95) / 100.0);
     lclk_rst_n[lane] = 1;
+    schedule('{cycle: cyc, kind: EV_DAC_RELEASE, address: 0, data: 0, first: 0, last: 0, flag: lane});
   endtask
 
   // resets run from agents of their own, one per reset, because Verilator loses the join of a fork
@@ -1273,6 +1283,7 @@ module drv_tb;
       wait (power_go);
       repeat (power_cycles[l + 2]) @(posedge lclk[l]);
       lclk_rst_n[l] = 1;
+      schedule('{cycle: cyc, kind: EV_DAC_RELEASE, address: 0, data: 0, first: 0, last: 0, flag: l});
       power_done[l + 2] = 1;
     end
   end
@@ -2033,7 +2044,7 @@ module drv_tb;
     common_setup(4, 8);
     write_entry(1, 6, shape_word(0, 4, 150), random_amp(), random_shape(4, 8), random_amp(), 0);
     align_lanes();
-    fills = '{3, 1, 6, 4, 2};
+    fills = '{3, 1, 5, 4, 2};
     for (int l = 0; l < 4; l++)
       foreach (fills[i]) begin
         cfg_write_word(12'h481 + 12'(l * 256), 32'(fills[i]));
@@ -2043,6 +2054,25 @@ module drv_tb;
         cfg_fill_steady = 0;
       end
     read_fills(4);
+    check_status_clean();
+
+    section("a FIFO_FILL write of 6, like 0, 7 and 15, is ignored during a pulse: the set value, the fill in use and the DAC stream go on");
+    for (int l = 0; l < 4; l++) begin
+      cfg_write_word(12'h481 + 12'(l * 256), 32'(FILL_MAX - l));
+      play_on(l);
+    end
+    for (int l = 0; l < 4; l++) write_entry(l, 7, shape_word(0, 2, 1500), random_amp(), random_shape(4, 8), random_amp(), 0);
+    for (int l = 0; l < 4; l++) void'(send_lead(start_word(0, 6'(l), l, 0, 7), 20 + l));
+    wait_cycles(60);
+    for (int l = 0; l < 4; l++) begin
+      cfg_write_word(12'h481 + 12'(l * 256), {rng.bits32()[31:4], 4'd6});
+      cfg_fill_steady = 1;
+      cfg_read(12'h481 + 12'(l * 256));
+      cfg_fill_steady = 0;
+    end
+    wait_quiet();
+    read_fills(1);
+    for (int l = 0; l < 4; l++) play_on(l);
     check_status_clean();
 
     section("lclk paused in the middle of a pulse: the FIFO restarts and flags it");
@@ -2128,7 +2158,7 @@ module drv_tb;
     section("FIFO_FILL writes while lclk stops before the read side is out of its reset: no FIFO error");
     lclk_gaps(0, 300);
     wait_cycles(40);
-    for (int l = 0; l < 4; l++) cfg_write_word(12'h481 + 12'(l * 256), 32'(3 + l));
+    for (int l = 0; l < 4; l++) cfg_write_word(12'h481 + 12'(l * 256), 32'(2 + l));
     for (int l = 0; l < 4; l++) wait (!gap_go[l]);
     align_lanes();
     for (int l = 0; l < 4; l++) cfg_read(12'h480 + 12'(l * 256));
@@ -2217,6 +2247,10 @@ module drv_tb;
       play_on(l);
     end
 
+    section("a FIFO_FILL write while the lane's lclk reset holds the setting is refused: SET stays 2, REFUSED is set, the FIFO runs at 2");
+    for (int l = 0; l < 4; l++) fill_write_in_lclk_reset(l, 3 + l % 3);
+    check_status_clean();
+
     section("core reset at its minimum length in each cycle of a register transfer");
     for (int offset = 0; offset < 36; offset++) core_reset_in_transfer(offset);
     restore_after_core_reset();
@@ -2262,6 +2296,42 @@ module drv_tb;
     background_traffic(200);
     wait_quiet();
     check_status_clean();
+  endtask
+
+  // lclk_rst_n low for 40 lclk cycles, the lane taking the write 10 to 20 core cycles after the fall, and both
+  // registers read 150 core cycles after the rise
+  task automatic fill_write_in_lclk_reset(int lane, int value);
+    bit [11:0] fill_address;
+    bit [11:0] status_address;
+    bit [31:0] data;
+    bit lost;
+    fill_address = 12'h481 + 12'(lane * 256);
+    status_address = 12'h480 + 12'(lane * 256);
+    cfg_write_word(fill_address, 32'(FILL_MAX));
+    cfg_write_word(status_address, 32'h7);
+    wait_cycles(40);
+
+    // the request rises at the next cfg_clk edge, 7 ns on, and the lane takes it about 22 core cycles from here
+    @(posedge cfg_clk);
+    #(cfg_period / 8);
+    arm_reset(2 + lane, rng.range(2, 10), 40);
+    cfg_issue(1, fill_address, 32'(value));
+    cfg_collect(data, lost);
+    if (lost) fail("bench: register write lost outside a register port reset");
+    wait_resets();
+    wait_cycles(150);
+
+    cfg_fill_steady = 1;
+    cfg_read_word(fill_address, data);
+    cfg_fill_steady = 0;
+    if (data[3:0] != 4'd2)
+      fail($sformatf("lane %0d: FIFO_FILL reads %08h after a write of %0d during its lclk reset; SET must stay 2", lane, data, value));
+    cfg_read_word(status_address, data);
+    if (!data[1])
+      fail($sformatf("lane %0d: LANE_STATUS reads %08h after a FIFO_FILL write of %0d during its lclk reset; REFUSED must be set",
+                     lane, data, value));
+    play_on(lane);
+    cfg_write_word(status_address, 32'h2);
   endtask
 
   task automatic core_reset_in_transfer(int offset);
