@@ -292,8 +292,9 @@ package drv_ref_pkg;
         return;
       end
 
-      // carrier load: ends a plain tone 1 pulse, never a gate, never an overlap
+      // carrier load: never ends a gate, nor overlaps one; ends a plain tone 1 pulse, and that is an overlap
       if (role == 1) begin
+        if (pulse_covers(1, cycle)) overlap = 1;
         pulse[1].active = 0;
         carrier[1] = '{phase: phase, freq: freq, origin: cycle};
         carrier_known[1] = 1;
@@ -640,7 +641,8 @@ package drv_ref_pkg;
       return -1;
     endfunction
 
-    // one start per lane and cycle reaches the lane, tone 0 first; one cycle of waiting for the other tone is not late
+    // one start per lane and cycle reaches the lane, tone 0 whenever one is due; a due tone 1 start leaves in the
+    // first cycle with none, and is late if it waited more than one cycle
     function void release_starts(longint cycle);
       start_t head;
       int chosen;
