@@ -107,7 +107,8 @@ Run                       Drives and checks                                     
                           envelope writes and reads, the tone 0 words at the same index read, and a
                           pulse over every written tone 0 word. ``FIFO_FILL`` writes of 0, 7 and 15
                           during a pulse on every lane, each followed by a read.
-``test=fifo,seed=7``      Fills 3, 1, 6, 4 and 2 on every lane, with the fill in use read back, and an R5, R15
+``test=fifo,seed=7``      Fills 3, 1, 5, 4 and 2 on every lane, with the fill in use read back, and    R5, R15
+                          a write of 6, other bits random, during a long pulse, ignored. An
                           lclk pause of 6 cycles in a pulse. Fill 3 on every lane, a core reset in
                           the middle of a pulse on every lane, and the lanes aligned again.
                           Frequencies, map, staging registers and gate table read zero after it, and
@@ -121,10 +122,12 @@ Run                       Drives and checks                                     
                           flight and a word held through it. A register port reset alone with a
                           request outstanding, and the request presented again. Each lclk reset alone.
                           A core reset of 48 cycles at each of 36 cycles of a register transfer, and a
-                          register port reset of 4 cycles at each of 40, and at each of 28 cycles of
-                          a lane register write. lclk resets and core resets
-                          at each cycle of a first word's FIFO crossing. All resets together from
-                          random traffic, three times. lclk runs through all of them.
+                          register port reset of 4 cycles at each of 40, and at each of 28 cycles of a
+                          lane register write. Each lane's lclk reset held for 40 lclk cycles with a
+                          ``FIFO_FILL`` write 13 to 17 core cycles after the fall: refused, SET 2 and
+                          REFUSED after it, then a pulse at fill 2. lclk resets and core resets at
+                          each cycle of a first word's FIFO crossing. All resets together from random
+                          traffic, three times. lclk runs through all of them.
 ``test=random,seed=9``    Six rounds of 400 random words with every flag, reserved words, broadcast    all
                           misses, echo pairs, late starts, timer sets, and reads and W1C writes under
                           traffic.
@@ -288,6 +291,13 @@ Proof of the table index's multicycle
 -------------------------------------
 
 ``make check-table-address`` (checks/table_address.sh) proves by k-induction (sby with yices, depth 4) that the register port's table index is stable in the cycle before every table read or write: a wrapper around ``drv_reg_core`` (checks/table_address_proof.sv) starts in a core reset, leaves every other input free, and asserts that whenever ``table_read``, ``map_write`` or ``freq_write`` is high, ``table_index`` equals its value one cycle earlier. That is the proof of the two-cycle path in the top's constraints (doc/constraints.rst, Register table index). The check passes only on a proof; a failed assertion is a miss, and a model without its one assertion, a bad input that changes nothing, a missing tool or an undecided proof cannot run. ``make check-table-address-cases`` also runs the bad input ``tests/cases/table_address_skip_decode.sed`` (IDLE straight to EXECUTE), which must fail the proof; CI runs both. On the RTL as it stands (last changed at commit 4e28724) the proof passed and the bad input failed it at step 3, each in under a second.
+
+Output FIFO slots
+-----------------
+
+``make check-fifo-slots`` (checks/fifo_slots.sh, Icarus Verilog) simulates the lane register and the output FIFO, wired as in the lane, with both clocks at 941.2 ps and ``lclk``'s rising edge at 13 phases from 10 to 900 ps after ``core_clk``'s. The Gray write pointer reaches its first synchronizer stage through a 100 ps transport delay and the memory read path has none, so a read that falls on the core edge that rewrites its slot takes the new word. Every ``FIFO_FILL`` value from 1 to 7 is written through the register port, and the words are numbered by the core cycle that wrote them. Each word read must follow the one before it and be read SET + 1 or SET + 2 ``lclk`` cycles after its write, for the SET read back from the register. A wrong, skipped, repeated or unknown word is a miss, and so are a window with too few words, a stop without a restart and ``LANE_STATUS.FIFO`` set. A missing tool or source, a compiler message, a time-out or an unparsed line cannot run. With the register as it stood at commit 8cf8eba, which took a SET of 6, the check failed 12 of its 104 windows, every one at SET 6 with ``lclk`` 10 to 90 ps after ``core_clk`` (the word 8 words later read in place of each word); on the present register it passes. The bad input ``tests/cases/fifo_slots_set6.sv`` holds the setting at 6 behind the register and must fail; ``make check-fifo-slots-cases`` runs both, in CI, in about 7 s.
+
+The check models one fixed delay on one path and none elsewhere. It shows no metastability, mixed word, skew between pointer bits, corner, jitter or frequency offset, and it simulates the RTL of the two units alone, not the lane or its netlist, so it is no timing sign-off of the crossing.
 
 Checks of the signed-off levels
 -------------------------------
