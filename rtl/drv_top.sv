@@ -45,7 +45,6 @@ module drv_top (
   logic         clk;
   logic         cfg_clock;
   logic         core_sync_rst_n;
-  logic         rst_n;
   logic         cfg_sync_rst_n;
   logic         core_in_cfg_rst_n;
   logic         cfg_in_core_rst_n;
@@ -183,9 +182,24 @@ module drv_top (
     .sync_rst_n (cfg_in_core_rst_n)
   );
 
-  // one register for the top and one inside each lane, so every core flop leaves reset on the same cycle
+  // core reset register, one copy per unit and one inside each lane, so every core flop leaves reset on the
+  // same cycle; a single copy for the top could not reach the far units' flops in one cycle at the slow corner
+  (* keep *) logic rst_timer_n;
+  (* keep *) logic rst_intake_n;
+  (* keep *) logic rst_frame_map_n;
+  (* keep *) logic rst_frame_store_n;
+  (* keep *) logic rst_freq_table_n;
+  (* keep *) logic rst_carrier_n;
+  (* keep *) logic rst_reg_core_n;
+
   always_ff @(posedge clk) begin
-    rst_n <= core_sync_rst_n;
+    rst_timer_n <= core_sync_rst_n;
+    rst_intake_n <= core_sync_rst_n;
+    rst_frame_map_n <= core_sync_rst_n;
+    rst_frame_store_n <= core_sync_rst_n;
+    rst_freq_table_n <= core_sync_rst_n;
+    rst_carrier_n <= core_sync_rst_n;
+    rst_reg_core_n <= core_sync_rst_n;
   end
 
   assign front_rst_n = cfg_sync_rst_n & core_in_cfg_rst_n;
@@ -193,7 +207,7 @@ module drv_top (
   // timer
   drv_timer u_timer (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (rst_timer_n),
     .start     (cmd_ready),
     .set       (time_load),
     .set_value (time_set_value),
@@ -210,7 +224,7 @@ module drv_top (
 
   drv_intake u_intake (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (rst_intake_n),
     .core_rst_n     (core_rst_n),
     .cmd_valid      (cmd_valid),
     .cmd_data       (cmd_data),
@@ -248,7 +262,7 @@ module drv_top (
 
   drv_frame_map u_frame_map (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (rst_frame_map_n),
     .write     (map_write),
     .read      (table_read),
     .index     (table_index),
@@ -262,7 +276,7 @@ module drv_top (
   // frame store, frequencies and carrier phase
   drv_frame_store u_frame_store (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (rst_frame_store_n),
     .tick        (tick),
     .time_set    (time_set),
     .op_valid    (op_valid),
@@ -285,7 +299,7 @@ module drv_top (
 
   drv_freq_table u_freq_table (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (rst_freq_table_n),
     .write           (freq_write),
     .read            (table_read),
     .index           (table_index),
@@ -297,7 +311,7 @@ module drv_top (
 
   drv_carrier_phase u_carrier_phase (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (rst_carrier_n),
     .block_time     (block_time),
     .time_lead      (time_lead),
     .time_after     (time_after),
@@ -321,6 +335,12 @@ module drv_top (
 
   // start queues, numbered 2 * lane + tone
   for (genvar q = 0; q < 8; q++) begin : gen_queue
+    (* keep *) logic rst_queue_n;
+
+    always_ff @(posedge clk) begin
+      rst_queue_n <= core_sync_rst_n;
+    end
+
     logic priority_due_next;
 
     // tone 0 of a lane goes first
@@ -334,7 +354,7 @@ module drv_top (
       .WAITS(q % 2 == 1)
     ) u_start_queue (
       .clk              (clk),
-      .rst_n            (rst_n),
+      .rst_n            (rst_queue_n),
       .core_rst_n       (core_rst_n),
       .time_next        (time_next),
       .time_after       (time_after),
@@ -357,9 +377,15 @@ module drv_top (
 
   // dispatch
   for (genvar l = 0; l < 4; l++) begin : gen_dispatch
+    (* keep *) logic rst_dispatch_n;
+
+    always_ff @(posedge clk) begin
+      rst_dispatch_n <= core_sync_rst_n;
+    end
+
     drv_dispatch u_dispatch (
       .clk           (clk),
-      .rst_n         (rst_n),
+      .rst_n         (rst_dispatch_n),
       .core_rst_n    (core_rst_n),
       .due_next      (queue_due_next[2*l+1:2*l]),
       .lag_next      (queue_lag_next[2*l+1:2*l]),
@@ -400,7 +426,7 @@ module drv_top (
     .TONES(TONES)
   ) u_reg_core (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (rst_reg_core_n),
     .cfg_rst_n      (cfg_in_core_rst_n),
     .request        (request),
     .request_write  (request_write),
