@@ -214,7 +214,7 @@ The one point left is the saturation of ``LATE_COUNT`` (rtl/drv_reg_core.sv:282)
 Mutants
 ~~~~~~~
 
-``signoff run signoff/drv_top.toml --only bench,mutants`` passes, with 29 of 30 mutants caught over all modules (2 more proved equivalent) and 18 of 20 in control logic. The earlier bench caught 26 and 17 of the same draw. Four tests catch its survivors:
+``signoff run signoff/drv_top.toml --only bench,mutants`` passes on commit 3aeba40 (run ci-1), with 29 of 30 mutants caught over all modules (1 more proved equivalent) and 19 of 20 in control logic. Four tests catch changes that survived an earlier bench, numbered here as in this draw:
 
 ========= ============================================================ ==============================================
 Mutant    Change                                                       Test that catches it
@@ -227,8 +227,8 @@ Mutant    Change                                                       Test that
                                                                        not start (``LANE_STATUS.FIFO`` stays clear)
 28        scan clock input of a clock mux stuck at 0                   test mode at the end of every run
           (rtl/drv_clock_mux.sv:8)
-108       the read side no longer starts at SET + 1                    ``fifo``: one ``lclk`` edge left out at each
-          (rtl/drv_out_fifo.sv:130)                                    edge around a FIFO start
+109       the read side no longer starts at SET + 1                    ``fifo``: one ``lclk`` edge left out at each
+          (rtl/drv_out_fifo.sv:132)                                    edge around a FIFO start
 ========= ============================================================ ==============================================
 
 The survivors that remain cannot be caught through the ports within the manual:
@@ -238,13 +238,9 @@ Mutant    Change                                                       Why no te
 ========= ============================================================ ==============================================
 5         the held request address loaded while a request is up        the host holds ``cfg_addr`` until the
           (rtl/drv_reg_front.sv:56)                                    acknowledge, as the manual requires
-106       the FIFO's stop counter wraps (rtl/drv_out_fifo.sv:105)      it delays a restart behind a long ``lclk``
+107       the FIFO's stop counter wraps (rtl/drv_out_fifo.sv:107)      it delays a restart behind a long ``lclk``
                                                                        pause by up to 7 cycles, and the manual gives
                                                                        no upper bound for a restart
-109       the read side starts without the write side running          the write side clears its run bit and pointer
-          (rtl/drv_out_fifo.sv:130)                                    on one edge and both cross in two stages, so
-                                                                       without metastability the read side never sees
-                                                                       a stopped write side at the set fill
 ========= ============================================================ ==============================================
 
 ``signoff run signoff/drv_lane.toml --only bench,mutants`` passes, with 30 of 30 mutants caught over all modules (1 more proved equivalent and 1 set aside) and 20 of 20 in control logic. The earlier bench caught 29 and 19 of the same draw. Its survivors were mutant 14, the scan clock input of a clock mux stuck at 0, now caught by test mode, and mutant 95, a restart that sets the write side running at once while it is stopped (rtl/drv_out_fifo.sv:104), now caught in ``fifo`` by the ``FIFO_FILL`` writes during the ``lclk`` stop after its reset, where the write side would start without the read side and time out.
