@@ -165,6 +165,9 @@ source $platform/setRC.tcl
 set_routing_layers -signal [join $signal_layers($design) -] -clock [join $clock_layers($design) -]
 puts "eco round $round, before repair"
 report_corner_slack
+# the worst endpoints of every path group, since repair's summary names only its single worst endpoint,
+# which hid core_clk's misses behind a flow-only scan output (run corr-probe-2)
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -slack_max 0 -format end
 
 # the window by threshold flavours, which keep every route
 set window_margin ""
@@ -192,6 +195,41 @@ proc port_registers {patterns} {
   }
   return [lsort -unique $registers]
 }
+# a late register with no nearer leaf can go one level up, onto the net that feeds its own leaf buffer,
+# where the clock arrives one buffer stage earlier: on the routed top the leaf of u_intake.i0_data[89] and
+# [90] stood beside them and was fed over 118 um of clock wire, 54 ps after the mean (run skew-probe-1).
+# Only a plain buffer's input qualifies, since an inverter or a clock gate would change the register's clock.
+# Returns {net offset}, the offset being the worst at either corner of the arrival at that input
+proc parent_leaf {leaf_net clock means} {
+  set driver [$leaf_net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return ""
+  }
+  set buffer [$driver getInst]
+  if {![string match BUF* [[$buffer getMaster] getName]]} {
+    return ""
+  }
+  set inputs [lmap iterm [$buffer getITerms] {expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" ? $iterm : [continue]}}]
+  if {[llength $inputs] != 1} {
+    return ""
+  }
+  set input [lindex $inputs 0]
+  set pin [get_pins [$buffer getName]/[[$input getMTerm] getName]]
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $arrivals $clock]} {
+    return ""
+  }
+  set corners [dict get $arrivals $clock]
+  set offset 0.0
+  dict for {corner mean} $means {
+    if {![dict exists $corners $corner]} {
+      return ""
+    }
+    set offset [expr {max($offset, abs([dict get $corners $corner] - $mean))}]
+  }
+  return [list [$input getNet] $offset]
+}
+
 proc balance_port_registers {clock patterns limit} {
   set block [ord::get_db_block]
   set found [dict get [::clock_arrival::latencies] $clock]
@@ -264,6 +302,15 @@ proc balance_port_registers {clock patterns limit} {
       }
     }
     if {$best eq "" || $best_cost >= $offset} {
+      if {[catch {parent_leaf $old $clock $means} best]} {
+        puts "eco: port register $name, its leaf's parent not judged: $best"
+        set best ""
+      }
+      if {$best ne ""} {
+        lassign $best best best_cost
+      }
+    }
+    if {$best eq "" || $best_cost >= $offset || [dict exists $taken [$best getName]] && [dict get $taken [$best getName]] >= 2} {
       puts "eco: port register $name [format %.1f [expr {$offset * 1e12}]] ps from the mean, no nearer leaf"
       continue
     }
