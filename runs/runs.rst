@@ -98,6 +98,12 @@ flat-timing-7             c9b732a   block     sign-off, flat -65.7        -520.2
 level-targets-7           c9b732a   block     level targets  n/a          n/a            n/a    n/a         n/a   n/a
 flat-timing-cases-8       c9b732a   block     bad inputs     n/a          n/a            n/a    n/a         n/a   n/a
 level-targets-cases-7     c9b732a   block     bad inputs     n/a          n/a            n/a    n/a         n/a   n/a
+fifo-slots-1              6c65efa   drv_lane  check          n/a          n/a            n/a    n/a         n/a   n/a
+bench-fill-1              70a6ecf   block     bench          n/a          n/a            n/a    n/a         n/a   n/a
+ci-1                      3aeba40   block     CI             n/a          n/a            n/a    n/a         n/a   n/a
+lane-rebuild-9            c5d42b5   drv_lane  eco, routed    -120.2 flow  -7,450 flow    -10.1  0           0     7,593 region
+lane-signoff-11           3150b57   drv_lane  sign-off       +4.6         0 SS           +5.3   0           0     7,593 region
+probe-parent-1            (note)    drv_top   probe          n/a          n/a            n/a    n/a         n/a   n/a
 top-scan-shift-9          c9b732a   block     scan shift     n/a          n/a            n/a    n/a         n/a   n/a
 ========================= ========= ========= ============== ============ ============== ====== =========== ===== ============
 
@@ -142,3 +148,5 @@ Flat-timing-cases-6 is ``checks/run_cases.sh flat_timing`` on lane-signoff-9 and
 Top-rebuild-5 is ``make flow-top THREADS=12`` at commit c9b732a, on which the table index's multicycle put every top stage from the floorplan out of date: three eco rounds with slew repeaters; its slack, TNS and hold are the flow's at SS on the extraction of round 2's routed result, before round 3's repair, in the flow constraints with their flow-only scan paths, and its DRC is the eco route's count. Top-signoff-10 is the sign-off run of record on it, with ``--record`` (SIGNOFF OPEN, 27 checks passed; open: slack and clocks; runs/excerpts/top-signoff-10.txt): setup at SS in func, TNS the sum over the 38 missing endpoints, hold the dac window at SS. Corr-probe-1 times top-signoff-10's worst path on the final database in the flow's constraints with the eco's round-3 extraction and with the sign-off run's SS parasitics; both read -65.7 ps. Corr-probe-2 times the same path on round 2's routed database with the round-3 extraction, as round 3's repair read it: -88.6 ps. Launch-root-probe-1 is the lane's clock tree stage in a scratch clone from lane-rebuild-8's placed database, with and without one buffer at the lclk mux ahead of the launch buffers, its window read on placement parasitics. Dac-bits-probe-1 is a report_checks session on mcp-probe-2's layout and parasitics (top-rebuild-4) that splits each of lane 0's 65 window paths at SS into the lane arc and the top's part: its WNS and hold are the window's worst setup and hold. Skew-probe-1 reads the clock of ``u_intake.i0_data[89]`` and ``[90]`` on top-rebuild-5's final database with the eco's round-1 extraction; reparent-probe-1 moves their leaf one level up on placement estimates (runs/table_index.rst). Flat-timing-7, level-targets-7, flat-timing-cases-8 and level-targets-cases-7 are the project's checks and their bad inputs on lane-signoff-10 and top-signoff-10: func setup at SS, hold the dac window at the top pins at SS; shift hold now passes at every corner (+4.0 ps at SS); the level targets miss as before on the top's utilization (41.8% routed) and the plain column; flat_timing_fclk_late again proves nothing at SS, and every other case failed its item as it must. Top-scan-shift-9 is ``make check-scan-shift LEVEL=drv_top SCAN_SHIFT_STAGE=final`` on the final databases of top-rebuild-5 and lane-rebuild-8, started beside top-signoff-10 on one core: it passed, 15 chains, 5,706 shift cycles, in 6,201 s of simulation.
 
 Records: Sizing the lane (tones.rst), First placement of both levels (first_place.rst), Placement repair and lane views (placement_repair.rst), Top clock tree and global route probe (top_tree_probe.rst), Lane clock tree, routing and first full sign-off (lane_signoff_trial.rst), Flow to GDS and the top's routing probes (flow_to_gds.rst), The top routed, its first sign-off run and flat timing (top_route.rst), Rebuild from a clean checkout, the top's grid and the eco stage (rebuild.rst), Repair cells, the eco's parasitics, the strip's lowest rail and the memories' clock (repair_cells.rst), The eco in rounds (eco_rounds.rst), The top rebuilt on the lane's views, the scan-enable slew and the lockup crossings (top_rebuild.rst), A new machine: the lane rebuilt, and the cause of the top's GRT-0703 stop (new_machine.rst), The top's eco on placement estimates (top_estimates.rst), Routed detours and slew repeaters in the top's eco (top_repeaters.rst), The top built on the table index's multicycle, and where the dac window is lost (table_index.rst).
+
+Fifo-slots-1 is checks/fifo_slots.sh at commit 6c65efa, once with the lane register of commit 8cf8eba (12 of 104 windows missed, all at SET 6) and once on the present register (PASS), and its bad input (48 missed, as it must). Bench-fill-1 is the sign-off command's bench check of both levels with the bench of commit 70a6ecf, on the lane register of commit 8cf8eba in a scratch copy (``fifo`` and ``resets`` failed at both levels) and at commit 70a6ecf (ten of ten at both levels). Ci-1 is ``.ci/run`` on a clean clone of commit 3aeba40 with an empty HOME and THREADS=4: 12 of 12 steps passed in about 26 minutes, among them the top's floorplan targets on its global placement. Lane-rebuild-9 is the lane from an empty build folder, ``make build/drv_lane/final.gds THREADS=12`` at commit ca64c41 and ``make flow-lane THREADS=12`` at commit c5d42b5; its slack, TNS and hold are the flow's at SS on the extraction of round 1's routed result, before round 2's repair. Lane-signoff-11 is the lane's sign-off run on it, with ``--record`` (SIGNOFF FAIL, 26 checks passed; failed: electrical, 28 scan-enable pins over the slew limit at FF; runs/excerpts/lane-signoff-11.txt), beside the lane's scan shift, which passed; its record was not kept. Probe-parent-1 is the eco's new port-register step on a scratch top placed on the placed lane's views with a plain tree (runs/fifo_fill.rst).

@@ -1,0 +1,136 @@
+The lane's FIFO fill limit and refused fill writes, and the lane laid out again
+================================================================================
+
+Two faults of the lane's register block were mended at commit 7e91af4, and both levels must be laid out
+again on it. This record gives the checks that show each fault and its mend, the lane built again from an
+empty build folder and its sign-off run, and the top's changes that go into its next build.
+
+The faults
+----------
+
+At ``FIFO_FILL`` SET 6 the output FIFO's read side read each slot on or just after the core edge that
+wrote the word 8 words later into it. Its 8 words leave no slot of margin at that fill with the later of
+the two read starts, and nothing orders the write pointer's path into its synchronizer against the memory
+path into ``read_word_q``, so the word launched could be the new one, the old one or a mix. The register
+now takes a SET of 1 to 5, where a word is read about 7 core cycles after its write, one cycle before its
+slot is rewritten. The other crossings of both levels were read for the same fault: the register port's
+request and acknowledge levels with held address, data and read data (the read data held through a core
+reset), the FIFO's pointers, run and ready levels, and the fill setting, which changes only with a restart
+while the read side is stopped. None is read on the edge that rewrites it.
+
+A ``FIFO_FILL`` write made while the lane's lclk reset, brought into core_clk, held the setting at 2 was
+acknowledged and lost. Such a write now completes in two cycles, does nothing and sets
+``LANE_STATUS.REFUSED``, as a refused envelope access does (interface manual, Lane registers and Resets).
+
+Checks of the mend
+------------------
+
+Run fifo-slots-1 is checks/fifo_slots.sh (make check-fifo-slots) at commit 6c65efa. It simulates the lane
+register and the output FIFO in Icarus Verilog with a 100 ps delay on the Gray write pointer ahead of its
+synchronizer, at 13 ``lclk`` phases and every ``FIFO_FILL`` value from 1 to 7 (doc/verification.rst,
+Output FIFO slots). With the register of commit 8cf8eba it failed 12 of its 104 windows, every one at
+SET 6 (a write of 7 is ignored and keeps 6) with ``lclk`` 10 to 90 ps after ``core_clk``::
+
+  fifo_slots: offset 30 ps, FIFO_FILL 6 written, SET in use 6, fill in use 7, LANE_STATUS 0: FAIL 150 words, 146 misses, first: word 1058 read 0.03 core periods after its write where word 1050 was due
+  fifo_slots: FAIL 12 of 104 windows missed, 0 runs stopped early
+
+On the present register every window passes, the ignored 6 keeping SET 5 (``read 7 to 7 lclk cycles
+after their writes``), and the bad input that holds the setting at 6 behind the register fails 48 of 104
+windows, as it must.
+
+Run bench-fill-1 is the sign-off command's bench check (``--only lock,design,bench``) of both levels with
+the bench of commit 70a6ecf, once with the register of commit 8cf8eba put back in a scratch copy and once at
+that commit. Before the mend the same two runs failed at both levels:
+
+====================== ================================================================================
+Run                    Failure before the mend
+====================== ================================================================================
+``test=fifo,seed=7``   a write of 6 taken and the FIFO restarted: lane 0's DAC word 0 with valid low
+                       where the model expected the stream to go on
+``test=resets,seed=8`` ``LANE_STATUS`` reads 00000000 after a ``FIFO_FILL`` write of 3 during the lane's
+                       lclk reset; REFUSED must be set (on all four lanes with ``+keep_going``)
+====================== ================================================================================
+
+At commit 70a6ecf all ten runs pass at both levels.
+
+Run ci-1 is ``.ci/run`` on a clean clone of commit 3aeba40 with an empty HOME and THREADS=4, beside the
+lane's build: 12 of 12 steps passed in about 26 minutes. It includes the top's floorplan targets on its
+global placement, now a CI step: the die's aspect (1.66), the starting utilization (34.5% of 20,186 um2)
+and the central column (15.12 um) fail as misses listed in signoff/pending, cells in the channels are not
+judged before legalization, and the eight bad inputs fail as they must. Its function checks read
+coverage at 100% and 100% in the lane and 99.93% and 99.89% in the top, and mutants at 30 of 30 and 20 of
+20 in the lane and 29 of 30 and 19 of 20 in the top, whose survivors are the held request address
+(mutant 5) and the FIFO's stop counter wrapping (mutant 107), both listed in doc/verification.rst.
+
+The lane built again
+--------------------
+
+Run lane-rebuild-9 is ``make build/drv_lane/final.gds THREADS=12`` from an empty build folder at commit
+ca64c41, then ``make flow-lane THREADS=12`` for the eco and views at commit c5d42b5 (the eco's new
+steps act only on port registers, which the lane has none of, and on the log). Stage times: synthesis
+41 s, floorplan to detailed placement 116 s, tree 1,258 s, global route 781 s, detailed route 3,139 s,
+final 45 s, eco 5,866 s and views 116 s, 3 h 58 min in all from the empty build folder.
+
+====== ============================================================= ========= ============ ============
+Round  Read before repair (flow, SS)                                 Slew nets Hold buffers Cells changed
+====== ============================================================= ========= ============ ============
+1      the detailed route: -126.5 ps, TNS -7,983.5 ps, hold -15.9 ps 15        46           79
+2      round 1's route: -120.2 ps, TNS -7,450.1 ps, hold -10.1 ps    7         9            16
+====== ============================================================= ========= ============ ============
+
+The worst readings are the flow's own window paths before the window's hold constraints are set. The
+window trim swapped 61 cells for a margin of 5.2 ps, as on lane-rebuild-7.
+
+Run lane-signoff-11 is ``signoff run signoff/drv_lane.toml -j 4 --record`` on this build, beside the
+lane's scan shift, which passed (3 chains of 1,061 to 1,062 flops, 2,188 shift cycles, 241 s of
+simulation). Its verdict is SIGNOFF FAIL, 26 checks passed; failed: electrical
+(runs/excerpts/lane-signoff-11.txt)::
+
+  fail slew/func/FF: 28 pins over; worst u_gate_table.entries_q[418]$_SDFFE_PN0P_/SE 0.3373 ns (at most 0.32)
+
+======================== ================================== ==================================
+Figure                   lane-signoff-10 (lane-rebuild-8)   lane-signoff-11 (lane-rebuild-9)
+======================== ================================== ==================================
+setup, worst corner      +5.0 ps                            +4.6 ps (SS)
+hold, worst corner       +5.1 ps                            +5.3 ps (FF)
+slew                     met                                28 pins over at FF, 6 at TT
+power                    13.90 mW                           13.92 mW
+static drop              0.209%                             0.211%
+wire                     218,379 um                         213,094 um
+cells after synthesis    33,258                             33,303
+======================== ================================== ==================================
+
+The pins over the limit are scan-enable inputs on two nets, each a BUFx24 from placement into 66 and 68
+loads (the gate table's and one mixer's and the launch flops'), worst at FF. The flow's own timer reads the
+same 28 pins on the sign-off run's parasitics, and the eco's two rounds of repair left those nets as they
+were, since the lane's eco puts no repeater on a routed net over the limit (the top's does). Commit
+7d6db6b gives the lane's eco the top's slew repeaters and a third round that times the second round's
+route; the eco and views run again on it (run lane-rebuild-10), and then the lane's sign-off run.
+
+The top's next build
+--------------------
+
+The top is not yet built on the new lane. Two changes for it are committed. Commit 3aeba40 gives each of
+the top's units its own copy of the core reset register (19 copies, kept by synthesis through commit
+ca64c41), since one register fed every unit and missed setup at SS into the far ones (-33.1 ps, run
+top-signoff-10). Commit c5d42b5 lets the eco move a late port register with no nearer leaf onto the net
+that feeds its own leaf buffer. Run probe-parent-1 tried that step on a scratch top placed on the placed
+lane's views, with a plain tree of the tool's defaults in place of the flow's: the step ran without error
+and found the leaf's input 61.4 ps from the mean where its register stood 82.4 ps off, and the worst port
+register offset went from 82.8 to 75.2 ps with 11 nets changed, on placement estimates. That tree is not
+the flow's, so the figure says only that the step runs.
+
+Not run or not met
+------------------
+
+* The top's layout, sign-off run, flat timing, level targets and scan shift on the new lane and the new
+  top RTL.
+* The bench's model covers a timer-set word presented during a core reset only as the manual stated it
+  before; no run presents one across a core reset.
+* A probe of the output FIFO alone, zero-delay, found that at SET 1 a pause of 23 or 47 ``lclk`` periods
+  beginning 9 core cycles after a restart can leave the FIFO running one word below its set fill with no
+  restart and no status, since the drift check accepts an offset of -1. The manual says that it may; the
+  RTL is unchanged.
+* A register request can be done twice across a core reset: the core may finish it just before the reset
+  with an acknowledge too short for the register port's synchronizer, and then do it again after the
+  reset. The interface manual states this; the RTL is unchanged.
