@@ -54,6 +54,8 @@ drt_inputs = $(common_inputs) flow/detail_route.tcl flow/settings/route.tcl flow
 final_inputs = $(common_inputs) flow/final.tcl flow/gds.py flow/settings/final.tcl
 eco_inputs = $(common_inputs) flow/repair.tcl flow/settings/synth.tcl flow/eco.tcl flow/extract.tcl flow/window_trim.tcl flow/final.tcl flow/gds.py flow/settings/final.tcl \
   flow/settings/cts.tcl flow/settings/route.tcl flow/settings/eco.tcl flow/settings/layers.tcl $(constraints) ECO_PARASITICS=$(ECO_PARASITICS_$(1))
+split_inputs = $(common_inputs) flow/repair.tcl flow/slew_split.tcl flow/eco.tcl flow/extract.tcl flow/final.tcl flow/gds.py \
+  flow/settings/final.tcl flow/settings/route.tcl flow/settings/eco.tcl flow/settings/split.tcl flow/settings/layers.tcl $(constraints)
 # the lane's views come from its routed database; LANE_VIEWS_FROM=placed writes them from the placed lane
 # with a throwaway tree, so that the top can be placed without routing the lane (CI)
 LANE_VIEWS_FROM ?= routed
@@ -64,8 +66,8 @@ views_source = build/drv_lane/6_dpl.odb
 views_script = views_placed
 else
 views_inputs = $(common_inputs) flow/views.tcl flow/forwarded_arcs.tcl flow/forwarded_arcs.py $(constraints)
-views_follows = $(call sig,drv_lane,eco)
-views_source = build/drv_lane/10_eco.odb
+views_follows = $(call sig,drv_lane,split)
+views_source = build/drv_lane/11_split.odb
 views_script = views
 endif
 
@@ -107,6 +109,7 @@ $(eval $(call stage,drv_lane,grt,$(call sig,drv_lane,cts),8_grt.odb,build/drv_la
 $(eval $(call stage,drv_lane,drt,$(call sig,drv_lane,grt),9_drt.odb,build/drv_lane/8_grt.odb,$(call openroad_run,detail_route)))
 $(eval $(call stage,drv_lane,final,$(call sig,drv_lane,drt),final.gds,build/drv_lane/9_drt.odb,$(call openroad_run,final)))
 $(eval $(call stage,drv_lane,eco,$(call sig,drv_lane,final),10_eco.odb,build/drv_lane/final.gds,$(call openroad_run,eco)))
+$(eval $(call stage,drv_lane,split,$(call sig,drv_lane,eco),11_split.odb,build/drv_lane/10_eco.odb,$(call openroad_run,slew_split)))
 $(eval $(call stage,drv_lane,views,$(views_follows),views/drv_lane.lef,$(views_source),$(call openroad_run,$(views_script))))
 
 # the top places the lane by its abstract, so the lane's views come first; the top's stages follow the
@@ -126,7 +129,7 @@ $(eval $(call stage,drv_top,drt,$(call sig,drv_top,grt),9_drt.odb,build/drv_top/
 $(eval $(call stage,drv_top,final,$(call sig,drv_top,drt),final.gds,build/drv_top/9_drt.odb,$(call openroad_run,final)))
 $(eval $(call stage,drv_top,eco,$(call sig,drv_top,final),10_eco.odb,build/drv_top/final.gds,$(call openroad_run,eco)))
 
-flow-lane: build/drv_lane/10_eco.odb build/drv_lane/views/drv_lane.lef
+flow-lane: build/drv_lane/11_split.odb build/drv_lane/views/drv_lane.lef
 flow-top: build/drv_top/10_eco.odb signoff/drv_top.sources.toml
 
 # floorplan and scan targets of every placed level
