@@ -84,28 +84,70 @@ window trim swapped 61 cells for a margin of 5.2 ps, as on lane-rebuild-7.
 Run lane-signoff-11 is ``signoff run signoff/drv_lane.toml -j 4 --record`` on this build, beside the
 lane's scan shift, which passed (3 chains of 1,061 to 1,062 flops, 2,188 shift cycles, 241 s of
 simulation). Its verdict is SIGNOFF FAIL, 26 checks passed; failed: electrical
-(runs/excerpts/lane-signoff-11.txt)::
+(runs/excerpts/lane-signoff-11.txt; its figures are in the table of lane-signoff-13 below)::
 
   fail slew/func/FF: 28 pins over; worst u_gate_table.entries_q[418]$_SDFFE_PN0P_/SE 0.3373 ns (at most 0.32)
-
-======================== ================================== ==================================
-Figure                   lane-signoff-10 (lane-rebuild-8)   lane-signoff-11 (lane-rebuild-9)
-======================== ================================== ==================================
-setup, worst corner      +5.0 ps                            +4.6 ps (SS)
-hold, worst corner       +5.1 ps                            +5.3 ps (FF)
-slew                     met                                28 pins over at FF, 6 at TT
-power                    13.90 mW                           13.92 mW
-static drop              0.209%                             0.211%
-wire                     218,379 um                         213,094 um
-cells after synthesis    33,258                             33,303
-======================== ================================== ==================================
 
 The pins over the limit are scan-enable inputs on two nets, each a BUFx24 from placement into 66 and 68
 loads (the gate table's and one mixer's and the launch flops'), worst at FF. The flow's own timer reads the
 same 28 pins on the sign-off run's parasitics, and the eco's two rounds of repair left those nets as they
-were, since the lane's eco puts no repeater on a routed net over the limit (the top's does). Commit
-7d6db6b gives the lane's eco the top's slew repeaters and a third round that times the second round's
-route; the eco and views run again on it (run lane-rebuild-10), and then the lane's sign-off run.
+were, since the lane's eco then put no repeater on a routed net over the limit.
+
+The lane built again, with the eco's repeaters and a split stage
+-----------------------------------------------------------------
+
+The build machine was replaced before run lane-rebuild-10, so it starts from an empty build folder:
+``make build/drv_lane/final.gds THREADS=12`` at commit 69d5d88, then ``make flow-lane THREADS=12`` for the
+eco (commit 7d6db6b gives it slew repeaters and a third round) and the views, and, after lane-signoff-12,
+``make flow-lane THREADS=12`` again at commit c20d145 for the split stage and the views. Stage times:
+synthesis 35 s, floorplan to detailed placement 82 s, tree 867 s, global route 713 s, detailed route
+2,835 s, final 34 s, eco 7,442 s, split 2,069 s and views 128 s, 3 h 57 min in all.
+
+====== ============================================================= ========= ============ ============
+Round  Read before repair (flow, SS)                                 Slew nets Hold buffers Cells changed
+====== ============================================================= ========= ============ ============
+1      the detailed route: -126.5 ps, TNS -7,983.5 ps, hold -15.9 ps 15, and 2  46           81
+                                                                     repeaters
+2      round 1's route: -120.2 ps, TNS -7,454.5 ps, hold -10.1 ps    6         13           29
+3      round 2's route: -120.2 ps, TNS -7,392.5 ps, hold -10.1 ps    5         0            7
+====== ============================================================= ========= ============ ============
+
+Round 1's repeaters went on net299 (driving 40 loads) and net292 (70 loads); the sign-off run finds
+neither over the limit. Run lane-signoff-12 is the sign-off run on the eco's result, at commit 69d5d88
+(``-j 10 --record``; its record was put back): SIGNOFF FAIL, 26 checks passed, electrical failed with 21
+pins over the slew limit at FF (worst ``u_gate_table.entries_q[418]`` SE, 347.0 ps against 320 ps), 14 at
+TT and 13 at SS, all on net854, a BUFx24 into 66 scan-enable loads. That buffer was made by round 3's
+repair_design on placement estimates, and the eco's last round is never timed on its own route. A probe
+of the eco's database in the flow's timer with the sign-off run's FF parasitics read the same 21 pins
+(346.96 ps worst).
+
+Commit c20d145 adds a split stage after the eco (flow/slew_split.tcl, flow/settings/split.tcl). It
+extracts the eco's result, and cuts the loads of each net with a pin over the limit at SS or FF into runs
+of at most 16 along the longer side of their box, each run behind a BUFx12f at its centre; it repairs
+nothing else and routes only the nets it changed, with the eco's route session. On this lane it split
+net854 into five buffers of 14, 14, 14, 14 and 10 loads, and the route finished with no violation at its
+first attempt.
+
+Run lane-signoff-13 is ``signoff run signoff/drv_lane.toml -j 12 --record`` at commit c20d145 on that
+result, beside the lane's scan shift, which passed (3 chains of 1,061 to 1,062 flops, 2,188 shift cycles,
+292 s of simulation). Its verdict is SIGNOFF PASS, 27 checks passed (runs/excerpts/lane-signoff-13.txt);
+its figures are in runs/signoff.csv.
+
+======================== ================================== ================================== ==================================
+Figure                   lane-signoff-10 (lane-rebuild-8)   lane-signoff-11 (lane-rebuild-9)   lane-signoff-13 (lane-rebuild-10)
+======================== ================================== ================================== ==================================
+verdict                  SIGNOFF PASS                       SIGNOFF FAIL (electrical)          SIGNOFF PASS
+setup, worst corner      +5.0 ps                            +4.6 ps (SS)                       +4.6 ps (SS, dac_data[0])
+hold, worst corner       +5.1 ps                            +5.3 ps (FF)                       +5.0 ps (FF)
+slew, worst              met                                337.3 ps at FF, 28 pins over       313.8 ps at FF, none over
+power                    13.90 mW                           13.92 mW                           13.92 mW
+static drop              0.209%                             0.211%                             0.211% (VDD), 0.161% (VSS)
+wire                     218,379 um                         213,094 um                         213,247 um
+cells after synthesis    33,258                             33,303                             33,303
+======================== ================================== ================================== ==================================
+
+The worst slew left, 313.8 ps at FF, is again a scan-enable pin of the gate table (``entries_q[47]``), on
+a net that the split stage left as it was because it met the limit; its margin is 6.2 ps.
 
 The top's next build
 --------------------
@@ -123,8 +165,8 @@ the flow's, so the figure says only that the step runs.
 Not run or not met
 ------------------
 
-* The top's layout, sign-off run, flat timing, level targets and scan shift on the new lane and the new
-  top RTL.
+* The top's layout, sign-off run, flat timing, level targets and scan shift on the new lane (lane-rebuild-10)
+  and the new top RTL.
 * The bench's model covers a timer-set word presented during a core reset only as the manual stated it
   before; no run presents one across a core reset.
 * A probe of the output FIFO alone, zero-delay, found that at SET 1 a pause of 23 or 47 ``lclk`` periods
