@@ -107,6 +107,7 @@ probe-parent-1            (note)    drv_top   probe          n/a          n/a   
 lane-rebuild-10           c20d145   drv_lane  split, routed  -120.2 flow  -7,393 flow    -10.1  0           0     7,593 region
 lane-signoff-12           69d5d88   drv_lane  sign-off       +4.6         0 SS           +5.0   0           0     7,593 region
 lane-signoff-13           c20d145   drv_lane  sign-off       +4.6         0 SS           +5.0   0           0     7,593 region
+ci-3                      36f997e   block     CI             n/a          n/a            n/a    n/a         n/a   n/a
 top-scan-shift-9          c9b732a   block     scan shift     n/a          n/a            n/a    n/a         n/a   n/a
 ========================= ========= ========= ============== ============ ============== ====== =========== ===== ============
 
@@ -154,4 +155,4 @@ Records: Sizing the lane (tones.rst), First placement of both levels (first_plac
 
 Fifo-slots-1 is checks/fifo_slots.sh at commit 6c65efa, once with the lane register of commit 8cf8eba (12 of 104 windows missed, all at SET 6) and once on the present register (PASS), and its bad input (48 missed, as it must). Bench-fill-1 is the sign-off command's bench check of both levels with the bench of commit 70a6ecf, on the lane register of commit 8cf8eba in a scratch copy (``fifo`` and ``resets`` failed at both levels) and at commit 70a6ecf (ten of ten at both levels). Ci-1 is ``.ci/run`` on a clean clone of commit 3aeba40 with an empty HOME and THREADS=4: 12 of 12 steps passed in about 26 minutes, among them the top's floorplan targets on its global placement. Lane-rebuild-9 is the lane from an empty build folder, ``make build/drv_lane/final.gds THREADS=12`` at commit ca64c41 and ``make flow-lane THREADS=12`` at commit c5d42b5; its slack, TNS and hold are the flow's at SS on the extraction of round 1's routed result, before round 2's repair. Lane-signoff-11 is the lane's sign-off run on it, with ``--record`` (SIGNOFF FAIL, 26 checks passed; failed: electrical, 28 scan-enable pins over the slew limit at FF; runs/excerpts/lane-signoff-11.txt), beside the lane's scan shift, which passed; its record was not kept. Probe-parent-1 is the eco's new port-register step on a scratch top placed on the placed lane's views with a plain tree (runs/fifo_fill.rst).
 
-Lane-rebuild-10 is the lane from an empty build folder on a replaced machine: ``make build/drv_lane/final.gds THREADS=12`` at commit 69d5d88, ``make flow-lane THREADS=12`` there for the eco of three rounds with slew repeaters (commit 7d6db6b) and the views, and ``make flow-lane THREADS=12`` at commit c20d145 for the new split stage and the views; its slack, TNS and hold are the flow's at SS on the extraction of round 2's route, before round 3's repair. Lane-signoff-12 is the sign-off run on its eco result at commit 69d5d88 (SIGNOFF FAIL, 26 checks passed; electrical failed with 21 scan-enable pins over the slew limit at FF, worst 347.0 ps against 320 ps, on a buffer that round 3 made; its record was put back). Lane-signoff-13 is the sign-off run with ``--record`` at commit c20d145 after the split stage: SIGNOFF PASS, 27 checks passed, worst slew 313.8 ps at FF, static drop 0.211% (runs/excerpts/lane-signoff-13.txt), beside the lane's scan shift, which passed (3 chains, 2,188 shift cycles, 292 s). Both are in runs/fifo_fill.rst.
+Lane-rebuild-10 is the lane from an empty build folder on a replaced machine: ``make build/drv_lane/final.gds THREADS=12`` at commit 69d5d88, ``make flow-lane THREADS=12`` there for the eco of three rounds with slew repeaters (commit 7d6db6b) and the views, and ``make flow-lane THREADS=12`` at commit c20d145 for the new split stage and the views; its slack, TNS and hold are the flow's at SS on the extraction of round 2's route, before round 3's repair. Lane-signoff-12 is the sign-off run on its eco result at commit 69d5d88 (SIGNOFF FAIL, 26 checks passed; electrical failed with 21 scan-enable pins over the slew limit at FF, worst 347.0 ps against 320 ps, on a buffer that round 3 made; its record was put back). Lane-signoff-13 is the sign-off run with ``--record`` at commit c20d145 after the split stage: SIGNOFF PASS, 27 checks passed, worst slew 313.8 ps at FF, static drop 0.211% (runs/excerpts/lane-signoff-13.txt), beside the lane's scan shift, which passed (3 chains, 2,188 shift cycles, 292 s). Both are in runs/fifo_fill.rst. Ci-3 is ``.ci/run`` on a clean clone of commit 36f997e with an empty HOME and THREADS=3, beside the top's build: 12 of 12 steps passed in about 31 minutes.
