@@ -128,9 +128,10 @@ $(eval $(call stage,drv_top,grt,$(call sig,drv_top,cts),8_grt.odb,build/drv_top/
 $(eval $(call stage,drv_top,drt,$(call sig,drv_top,grt),9_drt.odb,build/drv_top/8_grt.odb,$(call openroad_run,detail_route)))
 $(eval $(call stage,drv_top,final,$(call sig,drv_top,drt),final.gds,build/drv_top/9_drt.odb,$(call openroad_run,final)))
 $(eval $(call stage,drv_top,eco,$(call sig,drv_top,final),10_eco.odb,build/drv_top/final.gds,$(call openroad_run,eco)))
+$(eval $(call stage,drv_top,split,$(call sig,drv_top,eco),11_split.odb,build/drv_top/10_eco.odb,$(call openroad_run,slew_split)))
 
 flow-lane: build/drv_lane/11_split.odb build/drv_lane/views/drv_lane.lef
-flow-top: build/drv_top/10_eco.odb signoff/drv_top.sources.toml
+flow-top: build/drv_top/11_split.odb signoff/drv_top.sources.toml
 
 # floorplan and scan targets of every placed level
 check_targets = ODB=build/$(1)/$(2).odb SYNTH_STAT=build/$(1)/reports/synth_stat.txt LEGALIZED=$(3) \
