@@ -109,6 +109,17 @@ lane-signoff-12           69d5d88   drv_lane  sign-off       +4.6         0 SS  
 lane-signoff-13           c20d145   drv_lane  sign-off       +4.6         0 SS           +5.0   0           0     7,593 region
 ci-3                      36f997e   block     CI             n/a          n/a            n/a    n/a         n/a   n/a
 top-scan-shift-9          c9b732a   block     scan shift     n/a          n/a            n/a    n/a         n/a   n/a
+top-rebuild-6             b27052f   drv_top   split, routed  -456.6 flow  -36,631 flow   -5.9   0           0     20,186 region
+top-signoff-11            b27052f   drv_top   sign-off       -31.0        -332 SS        -2.8   0           0     20,186 region
+top-signoff-12            c9ac37a   drv_top   sign-off       -31.0        -332 SS        -2.8   0           0     20,186 region
+top-scan-shift-10         8cb438b   block     scan shift     n/a          n/a            n/a    n/a         n/a   n/a
+top-scan-shift-11         b27052f   block     scan shift     n/a          n/a            n/a    n/a         n/a   n/a
+flat-timing-8             b27052f   block     sign-off, flat -31.0        -332.4 SS      -1.3   n/a         n/a   n/a
+level-targets-8           b27052f   block     level targets  n/a          n/a            n/a    n/a         n/a   n/a
+flat-timing-cases-9       b27052f   block     bad inputs     n/a          n/a            n/a    n/a         n/a   n/a
+level-targets-cases-8     b27052f   block     bad inputs     n/a          n/a            n/a    n/a         n/a   n/a
+flat-hold-probe-1         (note)    block     probe          n/a          n/a            -1.3   n/a         n/a   n/a
+ci-4                      c9ac37a   block     CI             n/a          n/a            n/a    n/a         n/a   n/a
 ========================= ========= ========= ============== ============ ============== ====== =========== ===== ============
 
 The two sizing runs were made on the lane RTL as it stood just before commit 8d7343f, which committed it with the TONES default that they decided. Their only difference is the TONES value.
@@ -156,3 +167,5 @@ Records: Sizing the lane (tones.rst), First placement of both levels (first_plac
 Fifo-slots-1 is checks/fifo_slots.sh at commit 6c65efa, once with the lane register of commit 8cf8eba (12 of 104 windows missed, all at SET 6) and once on the present register (PASS), and its bad input (48 missed, as it must). Bench-fill-1 is the sign-off command's bench check of both levels with the bench of commit 70a6ecf, on the lane register of commit 8cf8eba in a scratch copy (``fifo`` and ``resets`` failed at both levels) and at commit 70a6ecf (ten of ten at both levels). Ci-1 is ``.ci/run`` on a clean clone of commit 3aeba40 with an empty HOME and THREADS=4: 12 of 12 steps passed in about 26 minutes, among them the top's floorplan targets on its global placement. Lane-rebuild-9 is the lane from an empty build folder, ``make build/drv_lane/final.gds THREADS=12`` at commit ca64c41 and ``make flow-lane THREADS=12`` at commit c5d42b5; its slack, TNS and hold are the flow's at SS on the extraction of round 1's routed result, before round 2's repair. Lane-signoff-11 is the lane's sign-off run on it, with ``--record`` (SIGNOFF FAIL, 26 checks passed; failed: electrical, 28 scan-enable pins over the slew limit at FF; runs/excerpts/lane-signoff-11.txt), beside the lane's scan shift, which passed; its record was not kept. Probe-parent-1 is the eco's new port-register step on a scratch top placed on the placed lane's views with a plain tree (runs/fifo_fill.rst).
 
 Lane-rebuild-10 is the lane from an empty build folder on a replaced machine: ``make build/drv_lane/final.gds THREADS=12`` at commit 69d5d88, ``make flow-lane THREADS=12`` there for the eco of three rounds with slew repeaters (commit 7d6db6b) and the views, and ``make flow-lane THREADS=12`` at commit c20d145 for the new split stage and the views; its slack, TNS and hold are the flow's at SS on the extraction of round 2's route, before round 3's repair. Lane-signoff-12 is the sign-off run on its eco result at commit 69d5d88 (SIGNOFF FAIL, 26 checks passed; electrical failed with 21 scan-enable pins over the slew limit at FF, worst 347.0 ps against 320 ps, on a buffer that round 3 made; its record was put back). Lane-signoff-13 is the sign-off run with ``--record`` at commit c20d145 after the split stage: SIGNOFF PASS, 27 checks passed, worst slew 313.8 ps at FF, static drop 0.211% (runs/excerpts/lane-signoff-13.txt), beside the lane's scan shift, which passed (3 chains, 2,188 shift cycles, 292 s). Both are in runs/fifo_fill.rst. Ci-3 is ``.ci/run`` on a clean clone of commit 36f997e with an empty HOME and THREADS=3, beside the top's build: 12 of 12 steps passed in about 31 minutes.
+
+Top-rebuild-6 is ``make flow-top THREADS=12`` on the lane views of lane-rebuild-10: synthesis to the clock tree in the session before on the same flow inputs, global route to the eco at commit 8cb438b, and the split stage at commit b27052f, which split no net; its slack, TNS and hold are the flow's at SS on the extraction of round 2's route, before round 3's repair, in the flow constraints with their flow-only scan paths, and its DRC is the eco route's count. Top-signoff-11 is the sign-off run on it with ``--record`` (SIGNOFF FAIL, 26 checks passed; failed: electrical, with no pending row; open: slack and clocks; runs/excerpts/top-signoff-11.txt), which renewed runs/signoff.csv; setup is at SS in func, TNS the sum over the 29 missing endpoints, hold the dac window at SS. Top-signoff-12 is the same command again on the same build (``-j 11 --record``, its own --out) with the pending rows rewritten from top-signoff-11's figures (those of commit c9ac37a, written before it started and committed after): SIGNOFF OPEN, 26 checks passed; open: slack, clocks and electrical, with top-signoff-11's figures (runs/excerpts/top-signoff-12.txt). Top-scan-shift-10 is checks/scan_shift.sh on a copy of the top's final database before the eco, a probe while the eco ran (15 chains, 5,728 shift cycles, PASS in 5,980 s); top-scan-shift-11 is the same on a copy of the eco's final database, whose netlist the split stage left byte for byte as it was: 15 chains, 5,728 shift cycles, PASS in 6,147 s of simulation. Flat-timing-8, level-targets-8, flat-timing-cases-9 and level-targets-cases-8 are the project's checks and their bad inputs on lane-signoff-13 and top-signoff-11: func setup at SS, hold the dac window at the top pins at SS; shift hold misses at FF on 2 endpoints (-1.3 ps) and passes at SS and TT; the level targets miss as before on the top's utilization (41.9% routed) and the plain column; flat_timing_fclk_late again proves nothing at SS, and every other case failed its item as it must. Flat-hold-probe-1 is checks/flat_timing.tcl in shift at FF on the same inputs, from a scratch wrapper that reports the worst hold paths before the session exits. All are in runs/fifo_fill.rst. Ci-4 is ``.ci/run`` on a clean clone of commit c9ac37a with an empty HOME and THREADS=8, beside the top's scan shift: 12 of 12 steps passed in about 24 minutes.
