@@ -163,8 +163,8 @@ tree is not the flow's, so the figure says only that the step runs. Commit b2705
 stage after its eco, as the lane has.
 
 Run top-rebuild-6 is ``make flow-top THREADS=12`` on the lane views of lane-rebuild-10. Synthesis to the
-clock tree ran in the session before, on the same flow inputs (commits c20d145 to 8cb438b change only
-records): synthesis 56 s, floorplan to detailed placement 296 s, tree 318 s. Global route to the eco ran at
+clock tree came from an earlier ``make flow-top`` on the same flow inputs, stopped in global route
+(commits c20d145 to 8cb438b change only records): synthesis 56 s, floorplan to detailed placement 296 s, tree 318 s. Global route to the eco ran at
 commit 8cb438b: global route 1,971 s with no overflow (856,436 um), detailed route 4,305 s with no
 violation, final 202 s and eco 8,799 s. The split stage ran at commit b27052f in 385 s: it found 8 pins
 over the slew limit, all driver pins, which it leaves as they are, split no net and copied the eco's

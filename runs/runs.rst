@@ -168,4 +168,4 @@ Fifo-slots-1 is checks/fifo_slots.sh at commit 6c65efa, once with the lane regis
 
 Lane-rebuild-10 is the lane from an empty build folder on a replaced machine: ``make build/drv_lane/final.gds THREADS=12`` at commit 69d5d88, ``make flow-lane THREADS=12`` there for the eco of three rounds with slew repeaters (commit 7d6db6b) and the views, and ``make flow-lane THREADS=12`` at commit c20d145 for the new split stage and the views; its slack, TNS and hold are the flow's at SS on the extraction of round 2's route, before round 3's repair. Lane-signoff-12 is the sign-off run on its eco result at commit 69d5d88 (SIGNOFF FAIL, 26 checks passed; electrical failed with 21 scan-enable pins over the slew limit at FF, worst 347.0 ps against 320 ps, on a buffer that round 3 made; its record was put back). Lane-signoff-13 is the sign-off run with ``--record`` at commit c20d145 after the split stage: SIGNOFF PASS, 27 checks passed, worst slew 313.8 ps at FF, static drop 0.211% (runs/excerpts/lane-signoff-13.txt), beside the lane's scan shift, which passed (3 chains, 2,188 shift cycles, 292 s). Both are in runs/fifo_fill.rst. Ci-3 is ``.ci/run`` on a clean clone of commit 36f997e with an empty HOME and THREADS=3, beside the top's build: 12 of 12 steps passed in about 31 minutes.
 
-Top-rebuild-6 is ``make flow-top THREADS=12`` on the lane views of lane-rebuild-10: synthesis to the clock tree in the session before on the same flow inputs, global route to the eco at commit 8cb438b, and the split stage at commit b27052f, which split no net; its slack, TNS and hold are the flow's at SS on the extraction of round 2's route, before round 3's repair, in the flow constraints with their flow-only scan paths, and its DRC is the eco route's count. Top-signoff-11 is the sign-off run on it with ``--record`` (SIGNOFF FAIL, 26 checks passed; failed: electrical, with no pending row; open: slack and clocks; runs/excerpts/top-signoff-11.txt), which renewed runs/signoff.csv; setup is at SS in func, TNS the sum over the 29 missing endpoints, hold the dac window at SS. Top-signoff-12 is the same command again on the same build (``-j 11 --record``, its own --out) with the pending rows rewritten from top-signoff-11's figures (those of commit c9ac37a, written before it started and committed after): SIGNOFF OPEN, 26 checks passed; open: slack, clocks and electrical, with top-signoff-11's figures (runs/excerpts/top-signoff-12.txt). Top-scan-shift-10 is checks/scan_shift.sh on a copy of the top's final database before the eco, a probe while the eco ran (15 chains, 5,728 shift cycles, PASS in 5,980 s); top-scan-shift-11 is the same on a copy of the eco's final database, whose netlist the split stage left byte for byte as it was: 15 chains, 5,728 shift cycles, PASS in 6,147 s of simulation. Flat-timing-8, level-targets-8, flat-timing-cases-9 and level-targets-cases-8 are the project's checks and their bad inputs on lane-signoff-13 and top-signoff-11: func setup at SS, hold the dac window at the top pins at SS; shift hold misses at FF on 2 endpoints (-1.3 ps) and passes at SS and TT; the level targets miss as before on the top's utilization (41.9% routed) and the plain column; flat_timing_fclk_late again proves nothing at SS, and every other case failed its item as it must. Flat-hold-probe-1 is checks/flat_timing.tcl in shift at FF on the same inputs, from a scratch wrapper that reports the worst hold paths before the session exits. All are in runs/fifo_fill.rst. Ci-4 is ``.ci/run`` on a clean clone of commit c9ac37a with an empty HOME and THREADS=8, beside the top's scan shift: 12 of 12 steps passed in about 24 minutes.
+Top-rebuild-6 is ``make flow-top THREADS=12`` on the lane views of lane-rebuild-10: synthesis to the clock tree from an earlier ``make flow-top`` on the same flow inputs, stopped in global route; global route to the eco at commit 8cb438b, and the split stage at commit b27052f, which split no net; its slack, TNS and hold are the flow's at SS on the extraction of round 2's route, before round 3's repair, in the flow constraints with their flow-only scan paths, and its DRC is the eco route's count. Top-signoff-11 is the sign-off run on it with ``--record`` (SIGNOFF FAIL, 26 checks passed; failed: electrical, with no pending row; open: slack and clocks; runs/excerpts/top-signoff-11.txt), which renewed runs/signoff.csv; setup is at SS in func, TNS the sum over the 29 missing endpoints, hold the dac window at SS. Top-signoff-12 is the same command again on the same build (``-j 11 --record``, its own --out) with the pending rows rewritten from top-signoff-11's figures (those of commit c9ac37a, written before it started and committed after): SIGNOFF OPEN, 26 checks passed; open: slack, clocks and electrical, with top-signoff-11's figures (runs/excerpts/top-signoff-12.txt). Top-scan-shift-10 is checks/scan_shift.sh on a copy of the top's final database before the eco, a probe while the eco ran (15 chains, 5,728 shift cycles, PASS in 5,980 s); top-scan-shift-11 is the same on a copy of the eco's final database, whose netlist the split stage left byte for byte as it was: 15 chains, 5,728 shift cycles, PASS in 6,147 s of simulation. Flat-timing-8, level-targets-8, flat-timing-cases-9 and level-targets-cases-8 are the project's checks and their bad inputs on lane-signoff-13 and top-signoff-11: func setup at SS, hold the dac window at the top pins at SS; shift hold misses at FF on 2 endpoints (-1.3 ps) and passes at SS and TT; the level targets miss as before on the top's utilization (41.9% routed) and the plain column; flat_timing_fclk_late again proves nothing at SS, and every other case failed its item as it must. Flat-hold-probe-1 is checks/flat_timing.tcl in shift at FF on the same inputs, from a scratch wrapper that reports the worst hold paths before the session exits. All are in runs/fifo_fill.rst. Ci-4 is ``.ci/run`` on a clean clone of commit c9ac37a with an empty HOME and THREADS=8, beside the top's scan shift: 12 of 12 steps passed in about 24 minutes.
