@@ -56,6 +56,9 @@ eco_inputs = $(common_inputs) flow/repair.tcl flow/settings/synth.tcl flow/eco.t
   flow/settings/cts.tcl flow/settings/route.tcl flow/settings/eco.tcl flow/settings/layers.tcl $(constraints) ECO_PARASITICS=$(ECO_PARASITICS_$(1))
 split_inputs = $(common_inputs) flow/repair.tcl flow/slew_split.tcl flow/eco.tcl flow/extract.tcl flow/final.tcl flow/gds.py \
   flow/settings/final.tcl flow/settings/route.tcl flow/settings/eco.tcl flow/settings/split.tcl flow/settings/layers.tcl $(constraints)
+close_inputs = $(common_inputs) flow/repair.tcl flow/close.tcl flow/eco.tcl flow/extract.tcl flow/final.tcl flow/gds.py \
+  flow/settings/final.tcl flow/settings/route.tcl flow/settings/eco.tcl flow/settings/cts.tcl flow/settings/close.tcl \
+  flow/settings/synth.tcl flow/settings/layers.tcl $(constraints) sdc/$(1).func.sdc sdc/$(1).shift.sdc
 # the lane's views come from its routed database; LANE_VIEWS_FROM=placed writes them from the placed lane
 # with a throwaway tree, so that the top can be placed without routing the lane (CI)
 LANE_VIEWS_FROM ?= routed
@@ -79,7 +82,9 @@ stage_env = DESIGN=$(1) OUT_DIR=build/$(1) SDC=$(SDC_$(1)) BLOCK_LIBS="$(BLOCK_L
 # them through its signature
 level_settings = $(wildcard $(patsubst flow/settings/%,flow/settings/$(1)/%,$(filter flow/settings/%.tcl,$(call $(2)_inputs,$(1)))))
 
-# stage rule: design, stage, signatures it follows, output, output it follows, command
+# stage rule: design, stage, signatures it follows, output, output it follows, command; the output is touched
+# once the command ends well, since a stage that changes nothing copies its input, and a copy keeps the input's
+# date, older than the stage's signature
 define stage
 build/$(1)/sig/$(2).sig: FORCE $(3)
 	@$(PYTHON) flow/signature.py $$@ $(3) -- $$(call $(2)_inputs,$(1)) $$(call level_settings,$(1),$(2))
@@ -90,6 +95,7 @@ build/$(1)/$(4): build/$(1)/sig/$(2).sig | $(5)
 	@start=$$$$(date +%s); \
 	$(call stage_env,$(1)) $(6) > build/$(1)/logs/$(2).log 2>&1 \
 	  || { tail -n 30 build/$(1)/logs/$(2).log; exit 1; }; \
+	touch build/$(1)/$(4); \
 	echo "$(2) $$$$(( $$$$(date +%s) - start )) s" >> build/$(1)/reports/runtime.txt
 endef
 
@@ -129,9 +135,11 @@ $(eval $(call stage,drv_top,drt,$(call sig,drv_top,grt),9_drt.odb,build/drv_top/
 $(eval $(call stage,drv_top,final,$(call sig,drv_top,drt),final.gds,build/drv_top/9_drt.odb,$(call openroad_run,final)))
 $(eval $(call stage,drv_top,eco,$(call sig,drv_top,final),10_eco.odb,build/drv_top/final.gds,$(call openroad_run,eco)))
 $(eval $(call stage,drv_top,split,$(call sig,drv_top,eco),11_split.odb,build/drv_top/10_eco.odb,$(call openroad_run,slew_split)))
+# the top's last misses on its routed database, judged as sign-off judges them (flow/close.tcl)
+$(eval $(call stage,drv_top,close,$(call sig,drv_top,split),12_close.odb,build/drv_top/11_split.odb,$(call openroad_run,close)))
 
 flow-lane: build/drv_lane/11_split.odb build/drv_lane/views/drv_lane.lef
-flow-top: build/drv_top/11_split.odb signoff/drv_top.sources.toml
+flow-top: build/drv_top/12_close.odb signoff/drv_top.sources.toml
 
 # floorplan and scan targets of every placed level
 check_targets = ODB=build/$(1)/$(2).odb SYNTH_STAT=build/$(1)/reports/synth_stat.txt LEGALIZED=$(3) \
