@@ -10,11 +10,12 @@ source flow/settings/synth.tcl
 # routed top, each judged as sign-off judges it, and only the changed nets routed again.
 #   drivers       a driver pin over the slew limit gets a stronger cell of its family (the split only
 #                 splits loads, and a net with one load has none to split)
-#   port registers a core_clk register of the command link that arrives too far from the mean, or whose
-#                 clock pin sees too much slew, moves beside a leaf that arrives near the mean, judged by the
-#                 arrival and the slew measured at that leaf's own registers
+#   port registers a core_clk register of the command link whose clock pin alone sees too much slew joins a
+#                 leaf beside it that keeps it within the limit; one that arrives too far from the mean gets
+#                 a branch of its own from one level above its clock net's parent; no register moves
 #   hold          every endpoint short of its margin in sign-off's own modes, one corner a session, gets a
-#                 delay cell at the pin, and so does every endpoint that a moved register now launches early
+#                 delay cell at the pin, and so does every endpoint that a re-clocked register now launches
+#                 into short of it
 # Settings: flow/settings/close.tcl.
 #
 # Sessions: this driver; the extraction (flow/extract.tcl); one hold session for each mode and corner
@@ -254,11 +255,14 @@ proc stronger_cells {name} {
   return [lmap item [lsort -real -index 1 [lsort -unique $found]] {lindex $item 0}]
 }
 
-# the worst slew, at either corner, at a driver pin and every load of its net
+# the worst slew, at either corner, on the nets of a driver pin's cell: every pin of its output net, and of each
+# net into its inputs, whose drivers see the new cell's input
 proc net_slew {pin} {
-  set worst [get_property $pin slew_max]
-  foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
-    set worst [expr {max($worst, [get_property $load slew_max])}]
+  set worst 0.0
+  foreach net [get_nets -of_objects [get_pins -of_objects [$pin instance]]] {
+    foreach other [get_pins -of_objects $net] {
+      set worst [expr {max($worst, [get_property $other slew_max])}]
+    }
   }
   return $worst
 }
@@ -355,9 +359,40 @@ proc worst_slack {side args} {
   return $worst
 }
 
-set moved {}
-set unplaced {}
+# a net that feeds a buffer's input is above the leaves; the buffer two levels above a register on a leaf, or
+# the one that drives a register that hangs on a net above the leaves
+proc feeds_buffer {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+proc branch_parent {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return ""
+  }
+  set parent [$driver getInst]
+  if {![feeds_buffer $net]} {
+    set inputs [signal_inputs $parent]
+    if {[llength $inputs] != 1 || [set above [[lindex $inputs 0] getNet]] eq "NULL" || [$above getFirstOutput] eq "NULL"} {
+      return ""
+    }
+    set parent [[$above getFirstOutput] getInst]
+  }
+  set inputs [signal_inputs $parent]
+  if {![string match BUF* [[$parent getMaster] getName]] || [llength $inputs] != 1 || [[lindex $inputs 0] getNet] eq "NULL"} {
+    return ""
+  }
+  return $parent
+}
+
+set reconnected 0
 set clock_nets {}
+set relaunched {}
+set branches {}
 dict for {clock patterns} $close_port_registers {
   set found [dict get [::clock_arrival::latencies] $clock]
   set sums {}
@@ -390,16 +425,16 @@ dict for {clock patterns} $close_port_registers {
     lassign [dict get $leaves $name] worst_offset worst_slew
     dict set leaves $name [list [expr {max($worst_offset, $offset)}] [expr {max($worst_slew, $slew)}] $net]
   }
-  # leaves a register may move to, with their worst offset
   set good {}
   dict for {name leaf} $leaves {
     lassign $leaf offset slew net
-    if {$offset <= $close_port_skew - $close_leaf_keep && $slew <= $close_leaf_slew && [$net getFirstOutput] ne "NULL"} {
+    if {$offset <= $close_port_skew - $close_leaf_keep && $slew <= $close_leaf_slew && [$net getFirstOutput] ne "NULL"
+        && ![feeds_buffer $net]} {
       lassign [[[$net getFirstOutput] getInst] getLocation] x y
       lappend good [list $net $x $y [clock_source $net] $offset]
     }
   }
-  puts "close: $clock: [dict size $found] registers, [dict size $leaves] leaves, [llength $good] within [expr {$close_port_skew - $close_leaf_keep}] ps and $close_leaf_slew ps of slew"
+  puts "close: $clock: [dict size $found] registers, [dict size $leaves] clock nets with registers, [llength $good] leaves within [expr {$close_port_skew - $close_leaf_keep}] ps and $close_leaf_slew ps of slew"
   set taken {}
   foreach name [port_registers $patterns] {
     if {![dict exists $registers $name]} {
@@ -409,123 +444,129 @@ dict for {clock patterns} $close_port_registers {
     if {$offset <= $close_port_skew && $slew <= $close_clock_slew} {
       continue
     }
-    set inst [$iterm getInst]
     set old [$iterm getNet]
-    set source [clock_source $old]
-    lassign [$inst getLocation] x y
-    set best ""
-    set best_distance inf
-    # a register too far from the mean goes to a leaf near it; one that only sees too much slew, to the nearest
-    # leaf that keeps it within the limit
-    set offset_limit [expr {$offset > $close_port_skew ? $close_leaf_offset : $close_port_skew - $close_leaf_keep}]
-    foreach leaf $good {
-      lassign $leaf net lx ly leaf_source leaf_offset
-      if {$leaf_offset > $offset_limit || $net eq $old || $leaf_source ne $source || [dict exists $taken [$net getName]] && [dict get $taken [$net getName]] >= $close_leaf_moves} {
+    lassign [[$iterm getInst] getLocation] x y
+    # a register that only sees too much slew joins the nearest leaf within close_reconnect_radius um whose
+    # registers keep close_leaf_keep ps inside the limit, and stays where it is
+    if {$offset <= $close_port_skew} {
+      set source [clock_source $old]
+      set best ""
+      set best_distance inf
+      foreach leaf $good {
+        lassign $leaf net lx ly leaf_source
+        if {$net eq $old || $leaf_source ne $source || [dict exists $taken [$net getName]] && [dict get $taken [$net getName]] >= $close_leaf_moves} {
+          continue
+        }
+        set distance [ord::dbu_to_microns [expr {abs($lx - $x) + abs($ly - $y)}]]
+        if {$distance <= $close_reconnect_radius && $distance < $best_distance} {
+          set best $net
+          set best_distance $distance
+        }
+      }
+      if {$best ne ""} {
+        $iterm disconnect
+        $iterm connect $best
+        dict incr taken [$best getName]
+        lappend clock_nets $old $best
+        dict set relaunched $name $clock_pin
+        incr reconnected
+        puts [format "close: port register %s %.1f ps from the mean at %.1f ps of slew, from %s onto %s, whose buffer stands %.1f um away" \
+                $name $offset $slew [$old getName] [$best getName] $best_distance]
         continue
       }
-      set distance [ord::dbu_to_microns [expr {abs($lx - $x) + abs($ly - $y)}]]
-      if {$distance <= $close_move_radius && $distance < $best_distance} {
-        set best $leaf
-        set best_distance $distance
+    }
+    # any other gets a branch of its own, from the net above its clock net's parent buffer
+    set parent [branch_parent $old]
+    if {$parent eq ""} {
+      puts [format "close: port register %s %.1f ps from the mean at %.1f ps of slew, on %s, which has no plain buffer above it to branch from" \
+              $name $offset $slew [$old getName]]
+      continue
+    }
+    dict lappend branches [$parent getName] [list $name $iterm $clock_pin $offset $slew]
+  }
+}
+puts "close: $reconnected port registers onto a nearer leaf"
+
+# a branch: a copy of the parent buffer beside it on the parent's input net, so that it starts where the parent
+# does, and a second copy close_branch_share of the way from the parent to its registers' centre, which drives
+# them, at most close_branch_loads registers a branch
+set branched 0
+dict for {parent_name members} $branches {
+  set parent [$block findInst $parent_name]
+  set master [$parent getMaster]
+  set tap [[lindex [signal_inputs $parent] 0] getNet]
+  lassign [$parent getLocation] px py
+  for {set first 0} {$first < [llength $members]} {incr first $close_branch_loads} {
+    set group [lrange $members $first [expr {$first + $close_branch_loads - 1}]]
+    set cx 0.0
+    set cy 0.0
+    foreach member $group {
+      lassign [[[lindex $member 1] getInst] getLocation] x y
+      set cx [expr {$cx + $x / double([llength $group])}]
+      set cy [expr {$cy + $y / double([llength $group])}]
+    }
+    set index [dict size $relaunched]
+    set head [odb::dbInst_create $block $master close_branch_${index}_a]
+    $head setLocation $px $py
+    $head setPlacementStatus PLACED
+    [$head findITerm A] connect $tap
+    set middle [odb::dbNet_create $block close_branch_net_${index}_a]
+    $middle setSigType CLOCK
+    [$head findITerm Y] connect $middle
+    set tail [odb::dbInst_create $block $master close_branch_${index}_b]
+    set bx [expr {round($px + $close_branch_share * ($cx - $px))}]
+    set by [expr {round($py + $close_branch_share * ($cy - $py))}]
+    $tail setLocation $bx $by
+    $tail setPlacementStatus PLACED
+    [$tail findITerm A] connect $middle
+    set end [odb::dbNet_create $block close_branch_net_${index}_b]
+    $end setSigType CLOCK
+    [$tail findITerm Y] connect $end
+    puts [format "close: branch %s and %s (%s) from %s's input net %s, the second at %.1f %.1f um" [$head getName] [$tail getName] \
+            [$master getName] $parent_name [$tap getName] [ord::dbu_to_microns $bx] [ord::dbu_to_microns $by]]
+    foreach member $group {
+      lassign $member name iterm clock_pin offset slew
+      lappend clock_nets [$iterm getNet]
+      $iterm disconnect
+      $iterm connect $end
+      dict set relaunched $name $clock_pin
+      incr branched
+      puts [format "close: port register %s %.1f ps from the mean at %.1f ps of slew onto %s" $name $offset $slew [$end getName]]
+    }
+  }
+}
+puts "close: $branched port registers on branches of their own"
+
+# from here on the nets are estimated from placement, as the new cells and the changed clock nets have no route
+estimate_parasitics -placement
+
+# the changed registers on those estimates, against the mean on the same estimates: a record, not a judgement,
+# since a clock net's estimate is no guide to its route
+if {[dict size $relaunched]} {
+  dict for {clock patterns} $close_port_registers {
+    set found [dict get [::clock_arrival::latencies] $clock]
+    set sums {}
+    dict for {pin corners} $found {
+      dict for {corner seconds} $corners {
+        dict set sums $corner [expr {([dict exists $sums $corner] ? [dict get $sums $corner] : 0.0) + $seconds}]
       }
     }
-    if {$best eq ""} {
-      puts [format "close: port register %s %.1f ps from the mean at %.1f ps of slew, no leaf within %s um" $name $offset $slew $close_move_radius]
-      dict set unplaced $name [list $iterm $offset]
-      continue
-    }
-    lassign $best net lx ly
-    set setup_before [worst_slack max -to [get_pins -of_objects [$clock_pin instance] -filter "direction == input"]]
-    dict set moved $name [list [$inst getLocation] $old $net $setup_before $clock_pin]
-    $inst setLocation $lx $ly
-    $iterm disconnect
-    $iterm connect $net
-    dict incr taken [$net getName]
-    lappend clock_nets $old $net
-    puts [format "close: port register %s %.1f ps from the mean at %.1f ps of slew, from %s to beside %s, %.1f um" $name $offset $slew [$old getName] [$net getName] $best_distance]
-  }
-}
-
-# from here on the nets are estimated from placement, as the new and moved cells have no route
-estimate_parasitics -placement
-
-# a moved register whose own inputs lose setup below the floor goes back
-dict for {name move} $moved {
-  lassign $move location old net setup_before clock_pin
-  set setup [worst_slack max -to [get_pins -of_objects [$clock_pin instance] -filter "direction == input"]]
-  if {$setup < $close_setup_floor && $setup < $setup_before} {
-    set iterm [sta::sta_to_db_pin $clock_pin]
-    [$iterm getInst] setLocation {*}$location
-    $iterm disconnect
-    $iterm connect $old
-    lappend clock_nets $old
-    dict unset moved $name
-    dict set unplaced $name [list $iterm [lindex [dict get $registers $name] 0]]
-    puts [format "close: port register %s back, its inputs at %.1f ps of setup beside the new leaf" $name $setup]
-    estimate_parasitics -placement
-  }
-}
-puts "close: [dict size $moved] port registers moved"
-
-# a register that no leaf could take, or that went back, keeps its place and hangs on a copy of the nearest
-# leaf buffer within close_clone_radius um whose registers arrive within close_leaf_offset, placed beside that
-# buffer on the same input net, at most close_clone_loads registers a copy
-set clones {}
-set cloned 0
-set relaunched {}
-dict for {name move} $moved {
-  dict set relaunched $name [lindex $move 4]
-}
-dict for {name entry} $unplaced {
-  lassign $entry iterm offset
-  set old [$iterm getNet]
-  set source [clock_source $old]
-  lassign [[$iterm getInst] getLocation] x y
-  set best ""
-  set best_distance inf
-  foreach leaf $good {
-    lassign $leaf net lx ly leaf_source leaf_offset
-    if {$leaf_offset > $close_leaf_offset || $leaf_source ne $source || $net eq $old} {
-      continue
-    }
-    set distance [ord::dbu_to_microns [expr {abs($lx - $x) + abs($ly - $y)}]]
-    if {$distance <= $close_clone_radius && $distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
+    set means [dict map {corner sum} $sums {expr {$sum / [dict size $found]}}]
+    dict for {pin corners} $found {
+      set name [get_full_name [$pin instance]]
+      if {[dict exists $relaunched $name]} {
+        set text ""
+        dict for {corner seconds} $corners {
+          append text [format " %s %+.1f ps" $corner [expr {($seconds - [dict get $means $corner]) * 1e12}]]
+        }
+        puts [format "close: estimate of %s:%s from the mean, %.1f ps of clock slew" $name $text [get_property $pin slew_max]]
+      }
     }
   }
-  if {$best eq ""} {
-    puts [format "close: port register %s %.1f ps from the mean, no leaf to copy within %s um" $name $offset $close_clone_radius]
-    continue
-  }
-  lassign $best net lx ly
-  set leaf_name [$net getName]
-  if {![dict exists $clones $leaf_name] || [lindex [dict get $clones $leaf_name] 1] >= $close_clone_loads} {
-    set driver [[$net getFirstOutput] getInst]
-    set copy [odb::dbInst_create $block [$driver getMaster] close_leaf_[dict size $clones]_$cloned]
-    $copy setLocation $lx $ly
-    $copy setPlacementStatus PLACED
-    [$copy findITerm A] connect [[lindex [signal_inputs $driver] 0] getNet]
-    set copy_net [odb::dbNet_create $block close_leaf_net_[dict size $clones]_$cloned]
-    $copy_net setSigType CLOCK
-    [$copy findITerm Y] connect $copy_net
-    dict set clones $leaf_name [list $copy_net 0]
-    puts "close: [$copy getName] ([[$driver getMaster] getName]) beside [$driver getName], on its input net"
-  }
-  lassign [dict get $clones $leaf_name] copy_net loads
-  $iterm disconnect
-  $iterm connect $copy_net
-  dict set clones $leaf_name [list $copy_net [expr {$loads + 1}]]
-  lappend clock_nets $old
-  incr cloned
-  dict set relaunched $name [lindex [dict get $registers $name] 3]
-  puts [format "close: port register %s %.1f ps from the mean, from %s onto the copy of %s's buffer, %.1f um away" $name $offset [$old getName] $leaf_name $best_distance]
 }
-puts "close: $cloned port registers on copies of a leaf buffer"
-estimate_parasitics -placement
 
-# the hold needs: sign-off's modes and corners from the hold sessions, and the endpoints that a moved register
-# now launches into short of the margin, on the flow's constraints
+# the hold needs: sign-off's modes and corners from the hold sessions, and the endpoints that a re-clocked
+# register now launches into short of the margin, on the flow's constraints
 set needs {}
 proc need {name value} {
   if {![dict exists $::needs $name] || [dict get $::needs $name] < $value} {
@@ -638,7 +679,7 @@ dict for {name need} $needs {
 }
 puts "close: $mended hold endpoints mended, $unmended not"
 
-# the unchanged cells locked while the new and moved ones are legalized
+# the unchanged cells locked while the new and resized ones are legalized
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -653,8 +694,7 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# the wires of every net on a new, resized or moved cell, and of each clock net that a register left or joined,
-# since legalization can put a moved register back on its own site
+# the wires of every net on a new, resized or moved cell, and of each clock net that a register left or joined
 set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]

@@ -1,41 +1,41 @@
 # the top's close stage after its split (flow/close.tcl)
 
 # drivers: a cell whose output pin stands over the slew limit on the extraction of the split's result is
-# swapped for the weakest cell of its family and threshold flavour whose output and loads then keep this
-# share of the limit in hand, at SS and FF. On the top built at commit 8cb438b, eight INVx2 drivers of
-# dispatch 0's st_freq bits, each driving one net from the strip down to lane 0, stood at up to 346.7 ps
-# against 320 ps at SS (run top-signoff-11): the eco's repeaters take loads over the limit, and the split
-# splits loads, so neither touched a driver pin
+# swapped for the weakest cell of its family and threshold flavour with which every pin on its nets, the
+# nets into its inputs among them, keeps this share of the limit in hand, at SS and FF. The eco's repeaters
+# take loads over the limit and the split splits loads, so neither touches a driver pin: on top-rebuild-6,
+# eight INVx2 drivers of dispatch 0's st_freq bits, each on one net from the strip into lane 0, stood at up
+# to 346.7 ps against 320 ps at SS (top-signoff-11)
 set close_slew_margin 10
 # where no cell of the family brings the net's far end within that share (a wire whose own resistance makes the
 # slew), a repeater halfway between the driver and its loads' centre takes the loads
 set close_repeater_cell BUFx12f_ASAP7_75t_R
 
-# port registers of core_clk (its command link): a register whose clock arrives more than close_port_skew
-# from the mean over all core_clk registers, at either corner, moves beside the driver of the nearest leaf
-# whose registers all arrive within close_leaf_offset of the mean and see at most close_leaf_slew of clock
-# slew; one whose clock pin's slew alone exceeds close_clock_slew, to the nearest leaf whose registers keep
-# close_leaf_keep ps inside close_port_skew; in both, with the same clock gate, inverter or mux above the two
-# leaves, at most close_leaf_moves onto one leaf, within close_move_radius um.
-# The limit at sign-off is 5% of the period, 47.06 ps, and clock-pin slew 60 ps at TT. On the top of
-# run top-signoff-11, the registers behind the bottom row's leaves (leaf 444 and 448, 124 um of level-6
-# wire below their drivers at 177 to 192 ps of slew) arrived 60 to 61.5 ps late, and the eco's parent step
-# had put six registers onto level-6 nets at 89 to 195 ps of slew (probe of the split database at SS)
+# port registers of core_clk (its command link), against the mean over all core_clk registers at either
+# corner; the limit at sign-off is 5% of the period, 47.06 ps, and clock-pin slew 60 ps at TT. No register
+# moves, so that no data wire grows: registers moved up to 115 um left their scan inputs, driven by hold
+# buffers, at up to 394.7 ps of slew at SS (top-close-1, top-signoff-13).
+# * A register whose clock pin sees more than close_clock_slew, and that stands within close_port_skew, joins
+#   the nearest leaf whose buffer stands within close_reconnect_radius um and whose registers keep
+#   close_leaf_keep ps inside close_port_skew with at most close_leaf_slew of slew, under the same clock gate,
+#   inverter or mux, at most close_leaf_moves onto one leaf. On top-rebuild-6 the eco's parent step had put
+#   six registers onto level-6 nets at 89 to 197 ps of slew (skew-probe-2).
+# * Any other register over either limit gets a branch of its own: a copy of its clock net's parent buffer
+#   (the buffer above its leaf, or the one that drives it where it hangs above the leaves) beside that buffer
+#   on the parent's input net, and a second copy close_branch_share of the way to the registers' centre that
+#   drives them, at most close_branch_loads registers a branch. On top-rebuild-6, the bottom row's leaves 444
+#   and 448 stand 124 um below their level-6 drivers, see 177 to 192 ps of slew at their inputs, and clock
+#   their registers 60 to 61.5 ps late; a BUFx12f driving seven of them from 31 um away read 27 ps of slew
+#   on placement estimates (leaf-probe-1).
 set close_port_registers {core_clk {cmd_valid cmd_data[*] cmd_ready}}
 set close_port_skew 38
 set close_clock_slew 50
-set close_leaf_offset 20
 set close_leaf_keep 2
 set close_leaf_slew 40
 set close_leaf_moves 4
-set close_move_radius 180
-# a register that no leaf takes, or whose inputs would lose setup below close_setup_floor beside the new leaf
-# (on placement estimates), stays where it is and hangs on a copy of the nearest leaf buffer within
-# close_clone_radius um whose registers arrive within close_leaf_offset, placed beside it on its input net, at
-# most close_clone_loads registers a copy: on the probe of this stage, the seven registers of leaf 448 read
-# -243 to -254 ps of setup at their inputs 120 um up in the strip, beside the leaves that arrive near the mean
-set close_clone_radius 40
-set close_clone_loads 8
+set close_reconnect_radius 10
+set close_branch_share 0.75
+set close_branch_loads 10
 
 # hold, as sign-off times it: each mode's own constraints (sdc/drv_top.MODE.sdc) and one corner a session, on
 # the extraction of the split's result, the top through its lanes' views, and the paths into the lanes with the
