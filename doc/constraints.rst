@@ -180,6 +180,8 @@ Timing views
 
 A session that writes a level's Liberty views sets the Tcl variable ``timing_views`` to 1 before it reads the flow file. The drivers of the input ports are then left out, because ``write_timing_model`` counts them into every arc. ``fclkN`` carries no generated clock, because a port with a generated clock gets arcs from itself and none from ``lclk``, and the DAC outputs and ``fclk`` are plain ``lclk`` outputs. The flow file is used so that the views hold the arcs of both ``core_clk`` and ``scan_clk``, which the top needs in each of its modes.
 
+With no drivers, each setup and hold check of a view is a single number measured from an ideal edge at the lane's clock pin. Inside the top a lane's clock pins see the slew of the top's tree, and the lane's tree then runs later than the view says: lane 3's ``scan_clk`` pin sees 91.6 ps of slew at FF, and the flat netlist reads its input hold checks 24.3 ps later than the view does (runs flat-hold-probe-2 and view-hold-probe-1, runs/top_close.rst). The top's close stage (flow/close.tcl) therefore times the paths into the lanes with the lanes flat, in each mode at each corner, and pads them at the lanes' input pins; the top's own sign-off through the views does not judge them alone, and flat timing (checks/flat_timing.sh) does.
+
 Flow constraints
 ----------------
 

@@ -24,7 +24,7 @@ Sequencer rules
 Placement and power
 -------------------
 
-Every copy of the block must be placed with its origin, the lower-left corner of its die, at a fixed offset from the chip's vertical M9 straps: each VDD strap at x = 4 um + k x 40 um and each VSS strap at x = 12 um + k x 40 um from the origin. When the chip's VDD and VSS straps stand 8 um apart, a row of copies at a horizontal pitch that is a multiple of 40 um (320 um is the least above the block's width of 305.64 um) meets this for every copy once the first copy does. The top's static drop passed at 1.128% (runs top-signoff-10 and top-signoff-11) with the supply sources where those straps cross the top's M8 straps, and it is worse with the straps anywhere else: on the placed top the worst VSS drop was 10.90 mV with the straps at 10 and 30 um (run ir-probe-base), against 5.84 mV with the pairs at 4 and 12 um and the grid otherwise unchanged.
+Every copy of the block must be placed with its origin, the lower-left corner of its die, at a fixed offset from the chip's vertical M9 straps: each VDD strap at x = 4 um + k x 40 um and each VSS strap at x = 12 um + k x 40 um from the origin. When the chip's VDD and VSS straps stand 8 um apart, a row of copies at a horizontal pitch that is a multiple of 40 um (320 um is the least above the block's width of 305.64 um) meets this for every copy once the first copy does. The top's static drop passed at 1.128% (runs top-signoff-10, top-signoff-11 and top-signoff-14) with the supply sources where those straps cross the top's M8 straps, and it is worse with the straps anywhere else: on the placed top the worst VSS drop was 10.90 mV with the straps at 10 and 30 um (run ir-probe-base), against 5.84 mV with the pairs at 4 and 12 um and the grid otherwise unchanged.
 
 Clocks at the boundary
 ----------------------

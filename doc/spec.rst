@@ -151,7 +151,7 @@ Power
 
 Lanes use M1 and M2 followpins, M5 and M6 straps, and supply pins on M6. The top uses the same lower grid in its own rows, M7 straps over the whole die that join the lanes' M6, and M8 straps. M9 belongs to the chip, which feeds the block where its M9 straps, 40 um apart for each rail, cross the block's M8 straps. Those points are the sign-off supply sources. The 3% static drop of the block is shared, at most 1.0% inside a lane and 2.0% in the top, because the drops of the two levels add. The SRAMs are counted at 1.8 mW for each fakeram7_256x32 and 2.2 mW for each fakeregfile_64x64.
 
-Every copy of the block must be placed with the chip's vertical M9 VDD straps at x = 4 um + k x 40 um and its VSS straps at x = 12 um + k x 40 um from the block's origin, the lower-left corner of its die, for example in rows at a horizontal pitch that is a multiple of 40 um under chip straps whose two rails stand 8 um apart. The top's grid pairs the rails there so that both reach the frame SRAM column at the west edge, and the top's static drop (1.128%, runs top-signoff-10 and top-signoff-11) holds only with the chip's straps in that place. With the pairs elsewhere it is worse: on the placed top the worst VSS drop was 10.90 mV with the straps at 10 and 30 um (run ir-probe-base), against 5.84 mV with the pairs at 4 and 12 um and the grid otherwise unchanged.
+Every copy of the block must be placed with the chip's vertical M9 VDD straps at x = 4 um + k x 40 um and its VSS straps at x = 12 um + k x 40 um from the block's origin, the lower-left corner of its die, for example in rows at a horizontal pitch that is a multiple of 40 um under chip straps whose two rails stand 8 um apart. The top's grid pairs the rails there so that both reach the frame SRAM column at the west edge, and the top's static drop (1.128%, runs top-signoff-10, top-signoff-11 and top-signoff-14) holds only with the chip's straps in that place. With the pairs elsewhere it is worse: on the placed top the worst VSS drop was 10.90 mV with the straps at 10 and 30 um (run ir-probe-base), against 5.84 mV with the pairs at 4 and 12 um and the grid otherwise unchanged.
 
 Scan
 ----

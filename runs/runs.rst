@@ -120,6 +120,24 @@ flat-timing-cases-9       b27052f   block     bad inputs     n/a          n/a   
 level-targets-cases-8     b27052f   block     bad inputs     n/a          n/a            n/a    n/a         n/a   n/a
 flat-hold-probe-1         (note)    block     probe          n/a          n/a            -1.3   n/a         n/a   n/a
 ci-4                      c9ac37a   block     CI             n/a          n/a            n/a    n/a         n/a   n/a
+skew-probe-2              (note)    drv_top   probe          n/a          n/a            n/a    n/a         n/a   n/a
+leaf-probe-1              (note)    drv_top   probe          n/a          n/a            n/a    n/a         n/a   n/a
+flat-hold-probe-2         (note)    block     probe          n/a          n/a            -1.3   n/a         n/a   n/a
+view-hold-probe-1         (note)    drv_top   probe          n/a          n/a            +23.0  n/a         n/a   n/a
+top-close-1               cb7774d   drv_top   close, routed  n/a          n/a            n/a    0           0     20,186 region
+top-signoff-13            cb7774d   drv_top   sign-off       -31.0        -338 SS        -2.8   0           0     20,186 region
+flat-timing-9             cb7774d   block     sign-off, flat -31.0        -333.7 SS      -1.3   n/a         n/a   n/a
+level-targets-9           cb7774d   block     level targets  n/a          n/a            n/a    n/a         n/a   n/a
+flat-timing-cases-10      cb7774d   block     bad inputs     n/a          n/a            n/a    n/a         n/a   n/a
+level-targets-cases-9     cb7774d   block     bad inputs     n/a          n/a            n/a    n/a         n/a   n/a
+top-scan-shift-12         cb7774d   block     scan shift     n/a          n/a            n/a    n/a         n/a   n/a
+top-close-2               95663f2   drv_top   close, routed  n/a          n/a            n/a    0           0     20,186 region
+top-signoff-14            95663f2   drv_top   sign-off       -31.0        -334 SS        -5.7   0           0     20,186 region
+top-signoff-15            95663f2   drv_top   sign-off       -31.0        -334 SS        -5.7   0           0     20,186 region
+flat-timing-10            95663f2   block     sign-off, flat -31.0        -334.0 SS      -5.7   n/a         n/a   n/a
+level-targets-10          95663f2   block     level targets  n/a          n/a            n/a    n/a         n/a   n/a
+flat-timing-cases-11      95663f2   block     bad inputs     n/a          n/a            n/a    n/a         n/a   n/a
+level-targets-cases-10    95663f2   block     bad inputs     n/a          n/a            n/a    n/a         n/a   n/a
 ========================= ========= ========= ============== ============ ============== ====== =========== ===== ============
 
 The two sizing runs were made on the lane RTL as it stood just before commit 8d7343f, which committed it with the TONES default that they decided. Their only difference is the TONES value.
@@ -169,3 +187,7 @@ Fifo-slots-1 is checks/fifo_slots.sh at commit 6c65efa, once with the lane regis
 Lane-rebuild-10 is the lane from an empty build folder on a replaced machine: ``make build/drv_lane/final.gds THREADS=12`` at commit 69d5d88, ``make flow-lane THREADS=12`` there for the eco of three rounds with slew repeaters (commit 7d6db6b) and the views, and ``make flow-lane THREADS=12`` at commit c20d145 for the new split stage and the views; its slack, TNS and hold are the flow's at SS on the extraction of round 2's route, before round 3's repair. Lane-signoff-12 is the sign-off run on its eco result at commit 69d5d88 (SIGNOFF FAIL, 26 checks passed; electrical failed with 21 scan-enable pins over the slew limit at FF, worst 347.0 ps against 320 ps, on a buffer that round 3 made; its record was put back). Lane-signoff-13 is the sign-off run with ``--record`` at commit c20d145 after the split stage: SIGNOFF PASS, 27 checks passed, worst slew 313.8 ps at FF, static drop 0.211% (runs/excerpts/lane-signoff-13.txt), beside the lane's scan shift, which passed (3 chains, 2,188 shift cycles, 292 s). Both are in runs/fifo_fill.rst. Ci-3 is ``.ci/run`` on a clean clone of commit 36f997e with an empty HOME and THREADS=3, beside the top's build: 12 of 12 steps passed in about 31 minutes.
 
 Top-rebuild-6 is ``make flow-top THREADS=12`` on the lane views of lane-rebuild-10: synthesis to the clock tree from an earlier ``make flow-top`` on the same flow inputs, stopped in global route; global route to the eco at commit 8cb438b, and the split stage at commit b27052f, which split no net; its slack, TNS and hold are the flow's at SS on the extraction of round 2's route, before round 3's repair, in the flow constraints with their flow-only scan paths, and its DRC is the eco route's count. Top-signoff-11 is the sign-off run on it with ``--record`` (SIGNOFF FAIL, 26 checks passed; failed: electrical, with no pending row; open: slack and clocks; runs/excerpts/top-signoff-11.txt), which renewed runs/signoff.csv; setup is at SS in func, TNS the sum over the 29 missing endpoints, hold the dac window at SS. Top-signoff-12 is the same command again on the same build (``-j 11 --record``, its own --out) with the pending rows rewritten from top-signoff-11's figures (those of commit c9ac37a, written before it started and committed after): SIGNOFF OPEN, 26 checks passed; open: slack, clocks and electrical, with top-signoff-11's figures (runs/excerpts/top-signoff-12.txt). Top-scan-shift-10 is checks/scan_shift.sh on a copy of the top's final database before the eco, a probe while the eco ran (15 chains, 5,728 shift cycles, PASS in 5,980 s); top-scan-shift-11 is the same on a copy of the eco's final database, whose netlist the split stage left byte for byte as it was: 15 chains, 5,728 shift cycles, PASS in 6,147 s of simulation. Flat-timing-8, level-targets-8, flat-timing-cases-9 and level-targets-cases-8 are the project's checks and their bad inputs on lane-signoff-13 and top-signoff-11: func setup at SS, hold the dac window at the top pins at SS; shift hold misses at FF on 2 endpoints (-1.3 ps) and passes at SS and TT; the level targets miss as before on the top's utilization (41.9% routed) and the plain column; flat_timing_fclk_late again proves nothing at SS, and every other case failed its item as it must. Flat-hold-probe-1 is checks/flat_timing.tcl in shift at FF on the same inputs, from a scratch wrapper that reports the worst hold paths before the session exits. All are in runs/fifo_fill.rst. Ci-4 is ``.ci/run`` on a clean clone of commit c9ac37a with an empty HOME and THREADS=8, beside the top's scan shift: 12 of 12 steps passed in about 24 minutes.
+
+Skew-probe-2 reads the clock arrival and slew of the 158 command-link registers, and the leaves below y = 90 um, on top-rebuild-6's split database with the split's extraction at SS; leaf-probe-1 hangs leaf 448's registers on a new BUFx12f on the level-6 net at 30 to 90% of the way down, on placement estimates. Flat-hold-probe-2 is the close stage's flat session (flow/close_flat.tcl) in shift at FF with a full path report of dispatch 3's ``st_phase[16]`` into lane 3, and view-hold-probe-1 the same path through the lane's view in the flow's kit reading with the sign-off shift constraints; both read the split database with the close stage's extraction. Top-close-1 is ``make flow-top THREADS=12`` at commit cb7774d, the close stage on top-rebuild-6's split database (4,296 s; 24 cells changed; route 0 violations). Top-signoff-13 is the sign-off run on it with ``--record`` (SIGNOFF FAIL, 27 checks passed; failed: electrical, 9 pins over at SS made by the stage's register moves and one sizing; open: slack; runs/excerpts/top-signoff-13.txt): setup at SS in func, TNS over its 32 missing endpoints, hold the dac window at SS; hold at FF -0.5 ps on one endpoint. Flat-timing-9, level-targets-9, flat-timing-cases-10 and level-targets-cases-9 are the project's checks and their bad inputs on lane-signoff-13 and top-signoff-13. All are in runs/top_close.rst.
+
+Top-scan-shift-12 is checks/scan_shift.sh on a copy of top-close-1's final database, started when the stage ended (15 chains, 5,728 shift cycles, PASS in 6,355 s of simulation). Top-close-2 is ``make flow-top THREADS=12`` at commit 95663f2, the changed close stage on the same split database (4,986 s; 26 cells changed; route 0 violations). Top-signoff-14 is the sign-off run on it with ``--record`` (SIGNOFF FAIL, 26 checks passed; failed: clocks, port skew 47.33 ps at FF on one branch's four registers, and electrical, one repeater input at 416 ps at SS; open: slack; runs/excerpts/top-signoff-14.txt), which renewed runs/signoff.csv: setup at SS in func, TNS over its 29 missing endpoints, hold at FF. Top-signoff-15 is the same command again on the same build with its own --out, with the rows for clocks and electrical written from top-signoff-14 and the slack row given the hold misses (SIGNOFF OPEN, 26 checks passed; open: slack, clocks, electrical, with top-signoff-14's figures; runs/excerpts/top-signoff-15.txt). Flat-timing-10, level-targets-10, flat-timing-cases-11 and level-targets-cases-10 are the project's checks and their bad inputs on lane-signoff-13 and top-signoff-14. All are in runs/top_close.rst.
