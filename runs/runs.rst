@@ -138,6 +138,8 @@ flat-timing-10            95663f2   block     sign-off, flat -31.0        -334.0
 level-targets-10          95663f2   block     level targets  n/a          n/a            n/a    n/a         n/a   n/a
 flat-timing-cases-11      95663f2   block     bad inputs     n/a          n/a            n/a    n/a         n/a   n/a
 level-targets-cases-10    95663f2   block     bad inputs     n/a          n/a            n/a    n/a         n/a   n/a
+top-scan-shift-13         95663f2   block     scan shift     n/a          n/a            n/a    n/a         n/a   n/a
+ci-5                      4d5d82f   block     CI             n/a          n/a            n/a    n/a         n/a   n/a
 ========================= ========= ========= ============== ============ ============== ====== =========== ===== ============
 
 The two sizing runs were made on the lane RTL as it stood just before commit 8d7343f, which committed it with the TONES default that they decided. Their only difference is the TONES value.
@@ -190,4 +192,4 @@ Top-rebuild-6 is ``make flow-top THREADS=12`` on the lane views of lane-rebuild-
 
 Skew-probe-2 reads the clock arrival and slew of the 158 command-link registers, and the leaves below y = 90 um, on top-rebuild-6's split database with the split's extraction at SS; leaf-probe-1 hangs leaf 448's registers on a new BUFx12f on the level-6 net at 30 to 90% of the way down, on placement estimates. Flat-hold-probe-2 is the close stage's flat session (flow/close_flat.tcl) in shift at FF with a full path report of dispatch 3's ``st_phase[16]`` into lane 3, and view-hold-probe-1 the same path through the lane's view in the flow's kit reading with the sign-off shift constraints; both read the split database with the close stage's extraction. Top-close-1 is ``make flow-top THREADS=12`` at commit cb7774d, the close stage on top-rebuild-6's split database (4,296 s; 24 cells changed; route 0 violations). Top-signoff-13 is the sign-off run on it with ``--record`` (SIGNOFF FAIL, 27 checks passed; failed: electrical, 9 pins over at SS made by the stage's register moves and one sizing; open: slack; runs/excerpts/top-signoff-13.txt): setup at SS in func, TNS over its 32 missing endpoints, hold the dac window at SS; hold at FF -0.5 ps on one endpoint. Flat-timing-9, level-targets-9, flat-timing-cases-10 and level-targets-cases-9 are the project's checks and their bad inputs on lane-signoff-13 and top-signoff-13. All are in runs/top_close.rst.
 
-Top-scan-shift-12 is checks/scan_shift.sh on a copy of top-close-1's final database, started when the stage ended (15 chains, 5,728 shift cycles, PASS in 6,355 s of simulation). Top-close-2 is ``make flow-top THREADS=12`` at commit 95663f2, the changed close stage on the same split database (4,986 s; 26 cells changed; route 0 violations). Top-signoff-14 is the sign-off run on it with ``--record`` (SIGNOFF FAIL, 26 checks passed; failed: clocks, port skew 47.33 ps at FF on one branch's four registers, and electrical, one repeater input at 416 ps at SS; open: slack; runs/excerpts/top-signoff-14.txt), which renewed runs/signoff.csv: setup at SS in func, TNS over its 29 missing endpoints, hold at FF. Top-signoff-15 is the same command again on the same build with its own --out, with the rows for clocks and electrical written from top-signoff-14 and the slack row given the hold misses (SIGNOFF OPEN, 26 checks passed; open: slack, clocks, electrical, with top-signoff-14's figures; runs/excerpts/top-signoff-15.txt). Flat-timing-10, level-targets-10, flat-timing-cases-11 and level-targets-cases-10 are the project's checks and their bad inputs on lane-signoff-13 and top-signoff-14. All are in runs/top_close.rst.
+Top-scan-shift-12 is checks/scan_shift.sh on a copy of top-close-1's final database, started when the stage ended (15 chains, 5,728 shift cycles, PASS in 6,355 s of simulation). Top-close-2 is ``make flow-top THREADS=12`` at commit 95663f2, the changed close stage on the same split database (4,986 s; 26 cells changed; route 0 violations). Top-signoff-14 is the sign-off run on it with ``--record`` (SIGNOFF FAIL, 26 checks passed; failed: clocks, port skew 47.33 ps at FF on one branch's four registers, and electrical, one repeater input at 416 ps at SS; open: slack; runs/excerpts/top-signoff-14.txt), which renewed runs/signoff.csv: setup at SS in func, TNS over its 29 missing endpoints, hold at FF. Top-signoff-15 is the same command again on the same build with its own --out, with the rows for clocks and electrical written from top-signoff-14 and the slack row given the hold misses (SIGNOFF OPEN, 26 checks passed; open: slack, clocks, electrical, with top-signoff-14's figures; runs/excerpts/top-signoff-15.txt). Flat-timing-10, level-targets-10, flat-timing-cases-11 and level-targets-cases-10 are the project's checks and their bad inputs on lane-signoff-13 and top-signoff-14. All are in runs/top_close.rst. Top-scan-shift-13 is checks/scan_shift.sh on a copy of top-close-2's final database (15 chains, 5,728 shift cycles, PASS in 6,125 s of simulation). Ci-5 is ``.ci/run`` on a clean clone of commit 4d5d82f with an empty HOME and THREADS=8, beside the top's scan shift: 12 of 12 steps passed in about 23 minutes.

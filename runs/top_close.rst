@@ -225,4 +225,5 @@ placed by routed length and the branches judged on calibrated estimates. That wa
 the stage and its sign-off take about two hours.
 
 Run top-scan-shift-13 is checks/scan_shift.sh on a copy of top-close-2's final database, started when the
-stage ended, beside the sign-off runs and the checks.
+stage ended, beside the sign-off runs and the checks: 15 chains, 5,728 shift cycles, PASS in 6,125 s of
+simulation.
