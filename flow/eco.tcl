@@ -177,8 +177,8 @@ if {$round == 1 && [llength [window_port_names $window_ports]] && [[ord::get_db_
 
 # port registers: each register on a path from or to a clock's listed ports whose clock arrives more than
 # eco_port_skew from the clock's mean arrival over all its registers, at either corner, moves to a leaf of
-# the same tree within eco_port_radius um whose registers arrive nearest that mean, at most two onto one
-# leaf; both leaf nets are routed again
+# the same tree within eco_port_radius um whose registers arrive nearest that mean and see at most
+# eco_port_slew ps at their clock pins, at most two onto one leaf; both leaf nets are routed again
 proc port_registers {patterns} {
   set registers {}
   foreach port [get_ports $patterns] {
@@ -196,9 +196,10 @@ proc port_registers {patterns} {
   return [lsort -unique $registers]
 }
 # a late register with no nearer leaf can go one level up, onto the net that feeds its own leaf buffer,
-# where the clock arrives one buffer stage earlier: on the routed top the leaf of u_intake.i0_data[89] and
-# [90] stood beside them and was fed over 118 um of clock wire, 54 ps after the mean (run skew-probe-1).
-# Only a plain buffer's input qualifies, since an inverter or a clock gate would change the register's clock.
+# where the clock arrives one buffer stage earlier. Only a plain buffer's input qualifies, since an inverter
+# or a clock gate would change the register's clock, and only where the slew at that input, which the
+# register's clock pin would see and more, is at most eco_port_slew: a level-6 net of the top that runs
+# far down to its leaves brings its slew there to nearly 200 ps.
 # Returns {net offset}, the offset being the worst at either corner of the arrival at that input
 proc parent_leaf {leaf_net clock means} {
   set driver [$leaf_net getFirstOutput]
@@ -215,6 +216,9 @@ proc parent_leaf {leaf_net clock means} {
   }
   set input [lindex $inputs 0]
   set pin [get_pins [$buffer getName]/[[$input getMTerm] getName]]
+  if {[get_property $pin slew_max] > $::eco_port_slew} {
+    return ""
+  }
   set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
   if {![dict exists $arrivals $clock]} {
     return ""
@@ -236,10 +240,12 @@ proc balance_port_registers {clock patterns limit} {
   # per register: {corner seconds}; the mean per corner over every register of the clock
   set arrival {}
   set insts {}
+  set clock_pins {}
   set sums {}
   dict for {pin corners} $found {
     dict set arrival [get_full_name [$pin instance]] $corners
     dict set insts [get_full_name [$pin instance]] [sta::sta_to_db_inst [$pin instance]]
+    dict set clock_pins [get_full_name [$pin instance]] $pin
     dict for {corner seconds} $corners {
       if {![dict exists $sums $corner]} {
         dict set sums $corner 0.0
@@ -249,8 +255,10 @@ proc balance_port_registers {clock patterns limit} {
   }
   set count [dict size $found]
   set means [dict map {corner sum} $sums {expr {$sum / $count}}]
-  # leaf nets: clock nets that drive registers of the clock, with their registers' mean offset from the means
+  # leaf nets: clock nets that drive registers of the clock, with their registers' arrivals, and the worst
+  # slew at those registers' clock pins (ps)
   set leaves {}
+  set leaf_slews {}
   dict for {name corners} $arrival {
     set iterm [[dict get $insts $name] findITerm CLK]
     if {$iterm eq "NULL"} {
@@ -258,6 +266,10 @@ proc balance_port_registers {clock patterns limit} {
     }
     set net [$iterm getNet]
     dict lappend leaves [$net getName] [list $name $corners]
+    set slew [get_property [dict get $clock_pins $name] slew_max]
+    if {![dict exists $leaf_slews [$net getName]] || $slew > [dict get $leaf_slews [$net getName]]} {
+      dict set leaf_slews [$net getName] $slew
+    }
   }
   # each leaf takes at most two moved registers, so that its load and arrival stay as measured
   set moved {}
@@ -280,7 +292,8 @@ proc balance_port_registers {clock patterns limit} {
     dict for {leaf members} $leaves {
       set net [$block findNet $leaf]
       set driver [$net getFirstOutput]
-      if {$driver eq "NULL" || $net eq $old || [dict exists $taken $leaf] && [dict get $taken $leaf] >= 2} {
+      if {$driver eq "NULL" || $net eq $old || [dict exists $taken $leaf] && [dict get $taken $leaf] >= 2
+          || [dict get $leaf_slews $leaf] > $::eco_port_slew} {
         continue
       }
       lassign [[$driver getInst] getLocation] dx dy

@@ -32,3 +32,7 @@ set eco_port_registers {}
 set eco_port_skew 30
 # a port register moves only to a leaf whose driver stands within this many um of it
 set eco_port_radius 30
+# and only onto a net whose slew, at the registers of a leaf or at the input of the register's own leaf
+# buffer, is at most this many ps at the eco's corners: sign-off holds clock pins to 60 ps at TT, and the
+# moved register's own wire adds to the slew at the point it joins
+set eco_port_slew 40
