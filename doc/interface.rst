@@ -249,7 +249,7 @@ Each lane writes one 65-bit word (the DAC word and its valid bit) into an 8-word
 
 After a reset or restart the write side stays stopped for at least 8 cycles, and starts from word 0 once the read side has been seen idle and out of reset. The read side starts from word 0 when it sees the write pointer at the set fill or one word beyond it, so a word is launched SET + 2 or SET + 3 ``lclk`` cycles after its write, depending on the phase of the two clocks.
 
-The write side measures the fill from the read pointer, brought across by ``drv_sync``, as the write pointer less the synchronized read pointer less 3. It reads SET, or SET + 1 when the edges nearly coincide, and 0 until the read side is seen moving. Resets do not set ``LANE_STATUS.FIFO``. When the fill differs from the set value by more than one word, or the read side has not started 15 words after the write side, the FIFO restarts and ``LANE_STATUS.FIFO`` is set. A write of ``FIFO_FILL`` whose SET field is 1 to 5 restarts the FIFO at the new fill without setting the bit. Other values are ignored, and so are the other bits of the word. A write made while the lane's ``lclk`` reset holds SET is refused (Resets). SET is at most 5 because the FIFO holds 8 words, and at 5 a word is read about one core cycle before the write side rewrites its slot. The specification's latency limit (16.94 ns) holds for SET up to 4. At SET 5 the launching ``lclk`` edge can come 18 core periods (16.94 ns) after the start's time, so in the worst ``lclk`` phases the limit is missed at the pins by the launch flop's delay. After an ``lclk`` pause, the words launched in the first five ``lclk`` cycles after ``lclk`` resumes may be old, whatever words the FIFO's slots hold then. When the pause begins within 16 core cycles after a FIFO restart, this can last eight ``lclk`` cycles, and the FIFO may then run on one word below its set fill, launching every word one ``lclk`` cycle early, until its next restart.
+The write side measures the fill from the read pointer, brought across by ``drv_sync``, as the write pointer less the synchronized read pointer less 3. It reads SET, or SET + 1 when the edges nearly coincide, while ``lclk`` runs, and 0 until the read side is seen moving. Resets do not set ``LANE_STATUS.FIFO``. When the fill differs from the set value by more than one word, or the read side has not started 15 words after the write side, the FIFO restarts and ``LANE_STATUS.FIFO`` is set. A write of ``FIFO_FILL`` whose SET field is 1 to 5 restarts the FIFO at the new fill without setting the bit. Other values are ignored, and so are the other bits of the word. A write made while the lane's ``lclk`` reset holds SET is refused (Resets). SET is at most 5 because the FIFO holds 8 words, and at 5 a word is read about one core cycle before the write side rewrites its slot. The specification's latency limit (16.94 ns) holds for SET up to 4. At SET 5 the launching ``lclk`` edge can come 18 core periods (16.94 ns) after the start's time, so in the worst ``lclk`` phases the limit is missed at the pins by the launch flop's delay. After an ``lclk`` pause, the words launched in the first five ``lclk`` cycles after ``lclk`` resumes may be old, whatever words the FIFO's slots hold then. When the pause begins within 16 core cycles after a FIFO restart, this can last eight ``lclk`` cycles, and the FIFO may then run on one word below its set fill, launching every word one ``lclk`` cycle early, until its next restart. Any pause can also leave the FIFO one word above its set fill, launching every word one ``lclk`` cycle late, until its next restart. The latency limit then holds for SET up to 3, and at SET 5 a word is read less than one core cycle before its slot is rewritten.
 
 Resets
 ------
