@@ -56,9 +56,11 @@ eco_inputs = $(common_inputs) flow/repair.tcl flow/settings/synth.tcl flow/eco.t
   flow/settings/cts.tcl flow/settings/route.tcl flow/settings/eco.tcl flow/settings/layers.tcl $(constraints) ECO_PARASITICS=$(ECO_PARASITICS_$(1))
 split_inputs = $(common_inputs) flow/repair.tcl flow/slew_split.tcl flow/eco.tcl flow/extract.tcl flow/final.tcl flow/gds.py \
   flow/settings/final.tcl flow/settings/route.tcl flow/settings/eco.tcl flow/settings/split.tcl flow/settings/layers.tcl $(constraints)
-close_inputs = $(common_inputs) flow/repair.tcl flow/close.tcl flow/eco.tcl flow/extract.tcl flow/final.tcl flow/gds.py \
-  flow/settings/final.tcl flow/settings/route.tcl flow/settings/eco.tcl flow/settings/cts.tcl flow/settings/close.tcl \
-  flow/settings/synth.tcl flow/settings/layers.tcl $(constraints) sdc/$(1).func.sdc sdc/$(1).shift.sdc
+# the close stage also reads the lane's routed netlist and its views' parasitics, for its flat hold sessions
+close_inputs = $(common_inputs) flow/repair.tcl flow/close.tcl flow/close_flat.tcl flow/eco.tcl flow/extract.tcl flow/final.tcl \
+  flow/gds.py flow/settings/final.tcl flow/settings/route.tcl flow/settings/eco.tcl flow/settings/cts.tcl flow/settings/close.tcl \
+  flow/settings/synth.tcl flow/settings/layers.tcl $(constraints) sdc/$(1).func.sdc sdc/$(1).shift.sdc \
+  checks/flat_timing_lanes.sdc build/drv_lane/final.v $(foreach role,slow fast typical,build/drv_lane/views/drv_lane.$(role).spef)
 # the lane's views come from its routed database; LANE_VIEWS_FROM=placed writes them from the placed lane
 # with a throwaway tree, so that the top can be placed without routing the lane (CI)
 LANE_VIEWS_FROM ?= routed

@@ -1,10 +1,10 @@
 # The close stage's flat hold session (flow/close.tcl), in sta: the top's netlist with its four lanes as
 # netlists, their parasitics, and sign-off's constraints for one mode at one corner, with the lanes' own
 # crossings (checks/flat_timing_lanes.sdc), as the project's flat timing reads them. Every path into a lane
-# that holds less than close_hold_margin is listed by the top's pin that drives it across the lane's boundary:
-# a lane's timing view holds each input's hold check as one number, and flat timing has read a path that
-# the view gave 23.0 ps as -1.3 ps (run flat-timing-8 against top-signoff-12), so the lanes' inputs are
-# judged here as flat timing judges them.
+# that holds less than close_list_margin is listed by the top's pin that drives it across the lane's boundary,
+# with its slack, its endpoint and its startpoint: a lane's timing view holds each input's hold check as one
+# number from an ideal clock edge at the lane's pin, so the lanes' inputs are judged here as flat timing
+# judges them.
 # environment: CLOSE_MODE, CLOSE_CORNER, KIT_LIB, CLOSE_TOP_NETLIST, CLOSE_TOP_SPEF, CLOSE_LANE_NETLIST,
 # CLOSE_LANE_SPEF (a lane's parasitics at this corner), CLOSE_LIST (the list written)
 source flow/settings/close.tcl
@@ -65,7 +65,7 @@ read_sdc sdc/drv_top.$mode.sdc
 read_sdc checks/flat_timing_lanes.sdc
 
 set lines {}
-foreach path [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 -slack_max $close_hold_margin] {
+foreach path [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 -slack_max $close_list_margin] {
   set end [get_full_name [get_property $path endpoint]]
   if {![regexp {^u_lane([0-3])/} $end -> lane]} {
     continue
@@ -85,7 +85,7 @@ foreach path [find_timing_paths -path_delay min -group_path_count 1000000 -endpo
     # a path that starts inside the lane is the lane's own, signed off with it
     continue
   }
-  lappend lines [format "%s %d %.2f %s" $driver $lane [get_property $path slack] $end]
+  lappend lines [format "%s %d %.2f %s %s" $driver $lane [get_property $path slack] $end [get_full_name [get_property $path startpoint]]]
 }
 set handle [open $::env(CLOSE_LIST) w]
 foreach line $lines {
