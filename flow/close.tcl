@@ -396,6 +396,40 @@ proc routed_midpoint {net driver_xy load_xys} {
       dict lappend edges $b [list $a $length]
     }
   }
+  # the router's paths can end a via's offset short of the path they join: points within close_wire_gap um
+  # are joined
+  set gap [expr {round($::close_wire_gap * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+  set nodes [dict keys $edges]
+  for {set i 0} {$i < [llength $nodes]} {incr i} {
+    lassign [lindex $nodes $i] ax ay
+    for {set j [expr {$i + 1}]} {$j < [llength $nodes]} {incr j} {
+      lassign [lindex $nodes $j] bx by
+      set length [expr {abs($ax - $bx) + abs($ay - $by)}]
+      if {$length <= $gap} {
+        dict lappend edges [list $ax $ay] [list [list $bx $by] $length]
+        dict lappend edges [list $bx $by] [list [list $ax $ay] $length]
+      }
+    }
+  }
+  # a route can also reach a pin at one access point and leave it from another: the points on or beside one
+  # pin of the net are joined through it
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    set on {}
+    foreach node $nodes {
+      lassign $node x y
+      if {$x >= [$box xMin] - $gap && $x <= [$box xMax] + $gap && $y >= [$box yMin] - $gap && $y <= [$box yMax] + $gap} {
+        lappend on $node
+      }
+    }
+    foreach a $on {
+      foreach b $on {
+        if {$a ne $b} {
+          dict lappend edges $a [list $b [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]]
+        }
+      }
+    }
+  }
   if {![dict size $edges]} {
     return ""
   }

@@ -3,7 +3,7 @@
 # rounds that change the layout; each one's route is timed by the next round, and the last one's by a round
 # that only reports. One round's route moves clock arrivals and hold slack of paths it never touched, so a
 # single round leaves misses of its own; a second round mends them with delay cells, whose nets carry no clock
-set close_rounds 2
+set close_rounds 3
 
 # drivers: the driver of a net with a pin over the slew limit on the extraction is swapped for the weakest
 # cell of its family and threshold flavour with which every pin on its nets, the nets into its inputs among
@@ -15,6 +15,9 @@ set close_slew_margin 10
 # detoured route puts the straight line's midpoint far from the wire's, and the next round judges it and its
 # driver on their own route
 set close_repeater_cell BUFx12f_ASAP7_75t_R
+# the routed length is read from the net's wire, whose paths the router can end a via's offset (0.09 um seen)
+# short of the path they join; points this close (um) count as joined
+set close_wire_gap 0.2
 
 # port registers of core_clk (its command link), against the mean over all core_clk registers at either
 # corner. Sign-off's limits are 5% of the period, 47.06 ps, and 60 ps of clock-pin slew at TT; the stage holds
