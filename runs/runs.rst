@@ -140,6 +140,21 @@ flat-timing-cases-11      95663f2   block     bad inputs     n/a          n/a   
 level-targets-cases-10    95663f2   block     bad inputs     n/a          n/a            n/a    n/a         n/a   n/a
 top-scan-shift-13         95663f2   block     scan shift     n/a          n/a            n/a    n/a         n/a   n/a
 ci-5                      4d5d82f   block     CI             n/a          n/a            n/a    n/a         n/a   n/a
+close-round-probe-1       (note)    drv_top   probe          n/a          n/a            n/a    n/a         n/a   n/a
+branch-cal-probe-1        (note)    drv_top   probe          n/a          n/a            n/a    n/a         n/a   n/a
+close-round-probe-2       (note)    drv_top   probe          n/a          n/a            n/a    n/a         n/a   n/a
+top-rebuild-7             5f660da   drv_top   split, routed  -457.8 flow  -36,336 flow   -5.9   0           0     20,186 region
+lane-rebuild-11           5f660da   drv_lane  split, routed  -120.2 flow  -7,393 flow    -10.1  0           0     7,593 region
+lane-signoff-14           16599a9   drv_lane  sign-off       +4.6         0 SS           +5.0   0           0     7,593 region
+lane-scan-shift-1         16599a9   drv_lane  scan shift     n/a          n/a            n/a    n/a         n/a   n/a
+top-close-3               16599a9   drv_top   close, routed  n/a          n/a            n/a    0           0     20,186 region
+top-signoff-16            16599a9   drv_top   sign-off       -45.3        -596 SS        -2.8   0           0     20,186 region
+flat-timing-11            16599a9   block     sign-off, flat -45.3        -592.2 SS      -1.3   n/a         n/a   n/a
+level-targets-11          16599a9   block     level targets  n/a          n/a            n/a    n/a         n/a   n/a
+flat-timing-cases-12      16599a9   block     bad inputs     n/a          n/a            n/a    n/a         n/a   n/a
+level-targets-cases-11    16599a9   block     bad inputs     n/a          n/a            n/a    n/a         n/a   n/a
+wire-probe-1              (note)    drv_top   probe          n/a          n/a            n/a    n/a         n/a   n/a
+wire-probe-2              (note)    drv_top   probe          n/a          n/a            n/a    n/a         n/a   n/a
 ========================= ========= ========= ============== ============ ============== ====== =========== ===== ============
 
 The two sizing runs were made on the lane RTL as it stood just before commit 8d7343f, which committed it with the TONES default that they decided. Their only difference is the TONES value.
@@ -193,3 +208,5 @@ Top-rebuild-6 is ``make flow-top THREADS=12`` on the lane views of lane-rebuild-
 Skew-probe-2 reads the clock arrival and slew of the 158 command-link registers, and the leaves below y = 90 um, on top-rebuild-6's split database with the split's extraction at SS; leaf-probe-1 hangs leaf 448's registers on a new BUFx12f on the level-6 net at 30 to 90% of the way down, on placement estimates. Flat-hold-probe-2 is the close stage's flat session (flow/close_flat.tcl) in shift at FF with a full path report of dispatch 3's ``st_phase[16]`` into lane 3, and view-hold-probe-1 the same path through the lane's view in the flow's kit reading with the sign-off shift constraints; both read the split database with the close stage's extraction. Top-close-1 is ``make flow-top THREADS=12`` at commit cb7774d, the close stage on top-rebuild-6's split database (4,296 s; 24 cells changed; route 0 violations). Top-signoff-13 is the sign-off run on it with ``--record`` (SIGNOFF FAIL, 27 checks passed; failed: electrical, 9 pins over at SS made by the stage's register moves and one sizing; open: slack; runs/excerpts/top-signoff-13.txt): setup at SS in func, TNS over its 32 missing endpoints, hold the dac window at SS; hold at FF -0.5 ps on one endpoint. Flat-timing-9, level-targets-9, flat-timing-cases-10 and level-targets-cases-9 are the project's checks and their bad inputs on lane-signoff-13 and top-signoff-13. All are in runs/top_close.rst.
 
 Top-scan-shift-12 is checks/scan_shift.sh on a copy of top-close-1's final database, started when the stage ended (15 chains, 5,728 shift cycles, PASS in 6,355 s of simulation). Top-close-2 is ``make flow-top THREADS=12`` at commit 95663f2, the changed close stage on the same split database (4,986 s; 26 cells changed; route 0 violations). Top-signoff-14 is the sign-off run on it with ``--record`` (SIGNOFF FAIL, 26 checks passed; failed: clocks, port skew 47.33 ps at FF on one branch's four registers, and electrical, one repeater input at 416 ps at SS; open: slack; runs/excerpts/top-signoff-14.txt), which renewed runs/signoff.csv: setup at SS in func, TNS over its 29 missing endpoints, hold at FF. Top-signoff-15 is the same command again on the same build with its own --out, with the rows for clocks and electrical written from top-signoff-14 and the slack row given the hold misses (SIGNOFF OPEN, 26 checks passed; open: slack, clocks, electrical, with top-signoff-14's figures; runs/excerpts/top-signoff-15.txt). Flat-timing-10, level-targets-10, flat-timing-cases-11 and level-targets-cases-10 are the project's checks and their bad inputs on lane-signoff-13 and top-signoff-14. All are in runs/top_close.rst. Top-scan-shift-13 is checks/scan_shift.sh on a copy of top-close-2's final database (15 chains, 5,728 shift cycles, PASS in 6,125 s of simulation). Ci-5 is ``.ci/run`` on a clean clone of commit 4d5d82f with an empty HOME and THREADS=8, beside the top's scan shift: 12 of 12 steps passed in about 23 minutes.
+
+Close-round-probe-1, branch-cal-probe-1 and close-round-probe-2 are timing rounds (``close_rounds 0``) of the working tree of commit 16599a9's close stage, and scripts of their own, in scratch copies of the build: the first two on top-close-2's routed database, the third on top-rebuild-6's split database. Top-rebuild-7 is ``make build/drv_top/11_split.odb THREADS=12 -o build/drv_lane/views/drv_lane.lef`` at commit 5f660da, the top's eco and split again with the eco's parent step judging slew, on the lane views of lane-rebuild-10; its slack, TNS and hold are the flow's at SS on the extraction of round 2's route, before round 3's repair, and its DRC is the eco route's count. Lane-rebuild-11 is ``make flow-lane THREADS=12`` at commit 5f660da in a clean clone with a copy of the lane's build folder, beside top-rebuild-7: its databases, netlist, DEF and abstract came out byte for byte as lane-rebuild-10's, its GDS and parasitics differ in their dates and two Liberty views in line order, so the build folder keeps lane-rebuild-10's files with lane-rebuild-11's signatures, and its slack, TNS and hold are lane-rebuild-10's. Lane-signoff-14 is the lane's sign-off run on it with ``--record`` (SIGNOFF PASS, 27 checks; runs/excerpts/lane-signoff-14.txt), and lane-scan-shift-1 is checks/scan_shift.sh on its final database (3 chains, 2,188 shift cycles, PASS in 124 s). Top-close-3 is ``make flow-top THREADS=12 -o build/drv_lane/views/drv_lane.lef`` at commit 16599a9 on top-rebuild-7's split database (4,522 s; two rounds of 122 and 85 changed cells and a timing round; both routes 0 violations). Top-signoff-16 is the sign-off run on it with ``--record`` and the pending rows of top-signoff-15 (SIGNOFF FAIL, 26 checks passed; failed: clocks, for its pending row alone; open: slack and electrical; runs/excerpts/top-signoff-16.txt), which renewed runs/signoff.csv: setup at SS in func, TNS over its 45 missing endpoints, hold the dac window at SS; port skew 39.4 ps at FF and hold at FF +5.0 ps pass. Flat-timing-11, level-targets-11, flat-timing-cases-12 and level-targets-cases-11 are the project's checks and their bad inputs on lane-signoff-14 and top-signoff-16. Wire-probe-1 and wire-probe-2 read routed wires on copies of top-close-3's databases. All are in runs/top_close_rounds.rst.
