@@ -147,4 +147,6 @@ flat-timing-cases-12 and level-targets-cases-11). Flat, func setup at SS reads -
 (592.2 ps in all), and func hold at SS -1.3 ps on 20, the dac window at the top pins; hold at FF is met in
 func (+5.0 ps) and in shift (+2.1 ps), and at SS and TT in both. Core_clk's insertion and skew are 455.5
 and 74.4 ps at SS, and the latency 13.954 ns. Level-targets-11 reads the top's utilization 42.0% routed
-and the plain column 15.12 um, as before.
+and the plain column 15.12 um, as before. Of the bad inputs, flat_timing_fclk_late again proves nothing at SS,
+where the design's own window0_hold misses, and every other case of both checks failed its item as it
+must.
