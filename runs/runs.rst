@@ -155,6 +155,8 @@ flat-timing-cases-12      16599a9   block     bad inputs     n/a          n/a   
 level-targets-cases-11    16599a9   block     bad inputs     n/a          n/a            n/a    n/a         n/a   n/a
 wire-probe-1              (note)    drv_top   probe          n/a          n/a            n/a    n/a         n/a   n/a
 wire-probe-2              (note)    drv_top   probe          n/a          n/a            n/a    n/a         n/a   n/a
+top-scan-shift-14         16599a9   block     scan shift     n/a          n/a            n/a    n/a         n/a   n/a
+ci-6                      c72db9e   block     CI             n/a          n/a            n/a    n/a         n/a   n/a
 ========================= ========= ========= ============== ============ ============== ====== =========== ===== ============
 
 The two sizing runs were made on the lane RTL as it stood just before commit 8d7343f, which committed it with the TONES default that they decided. Their only difference is the TONES value.
@@ -209,4 +211,4 @@ Skew-probe-2 reads the clock arrival and slew of the 158 command-link registers,
 
 Top-scan-shift-12 is checks/scan_shift.sh on a copy of top-close-1's final database, started when the stage ended (15 chains, 5,728 shift cycles, PASS in 6,355 s of simulation). Top-close-2 is ``make flow-top THREADS=12`` at commit 95663f2, the changed close stage on the same split database (4,986 s; 26 cells changed; route 0 violations). Top-signoff-14 is the sign-off run on it with ``--record`` (SIGNOFF FAIL, 26 checks passed; failed: clocks, port skew 47.33 ps at FF on one branch's four registers, and electrical, one repeater input at 416 ps at SS; open: slack; runs/excerpts/top-signoff-14.txt), which renewed runs/signoff.csv: setup at SS in func, TNS over its 29 missing endpoints, hold at FF. Top-signoff-15 is the same command again on the same build with its own --out, with the rows for clocks and electrical written from top-signoff-14 and the slack row given the hold misses (SIGNOFF OPEN, 26 checks passed; open: slack, clocks, electrical, with top-signoff-14's figures; runs/excerpts/top-signoff-15.txt). Flat-timing-10, level-targets-10, flat-timing-cases-11 and level-targets-cases-10 are the project's checks and their bad inputs on lane-signoff-13 and top-signoff-14. All are in runs/top_close.rst. Top-scan-shift-13 is checks/scan_shift.sh on a copy of top-close-2's final database (15 chains, 5,728 shift cycles, PASS in 6,125 s of simulation). Ci-5 is ``.ci/run`` on a clean clone of commit 4d5d82f with an empty HOME and THREADS=8, beside the top's scan shift: 12 of 12 steps passed in about 23 minutes.
 
-Close-round-probe-1, branch-cal-probe-1 and close-round-probe-2 are timing rounds (``close_rounds 0``) of the working tree of commit 16599a9's close stage, and scripts of their own, in scratch copies of the build: the first two on top-close-2's routed database, the third on top-rebuild-6's split database. Top-rebuild-7 is ``make build/drv_top/11_split.odb THREADS=12 -o build/drv_lane/views/drv_lane.lef`` at commit 5f660da, the top's eco and split again with the eco's parent step judging slew, on the lane views of lane-rebuild-10; its slack, TNS and hold are the flow's at SS on the extraction of round 2's route, before round 3's repair, and its DRC is the eco route's count. Lane-rebuild-11 is ``make flow-lane THREADS=12`` at commit 5f660da in a clean clone with a copy of the lane's build folder, beside top-rebuild-7: its databases, netlist, DEF and abstract came out byte for byte as lane-rebuild-10's, its GDS and parasitics differ in their dates and two Liberty views in line order, so the build folder keeps lane-rebuild-10's files with lane-rebuild-11's signatures, and its slack, TNS and hold are lane-rebuild-10's. Lane-signoff-14 is the lane's sign-off run on it with ``--record`` (SIGNOFF PASS, 27 checks; runs/excerpts/lane-signoff-14.txt), and lane-scan-shift-1 is checks/scan_shift.sh on its final database (3 chains, 2,188 shift cycles, PASS in 124 s). Top-close-3 is ``make flow-top THREADS=12 -o build/drv_lane/views/drv_lane.lef`` at commit 16599a9 on top-rebuild-7's split database (4,522 s; two rounds of 122 and 85 changed cells and a timing round; both routes 0 violations). Top-signoff-16 is the sign-off run on it with ``--record`` and the pending rows of top-signoff-15 (SIGNOFF FAIL, 26 checks passed; failed: clocks, for its pending row alone; open: slack and electrical; runs/excerpts/top-signoff-16.txt), which renewed runs/signoff.csv: setup at SS in func, TNS over its 45 missing endpoints, hold the dac window at SS; port skew 39.4 ps at FF and hold at FF +5.0 ps pass. Flat-timing-11, level-targets-11, flat-timing-cases-12 and level-targets-cases-11 are the project's checks and their bad inputs on lane-signoff-14 and top-signoff-16. Wire-probe-1 and wire-probe-2 read routed wires on copies of top-close-3's databases. All are in runs/top_close_rounds.rst.
+Close-round-probe-1, branch-cal-probe-1 and close-round-probe-2 are timing rounds (``close_rounds 0``) of the working tree of commit 16599a9's close stage, and scripts of their own, in scratch copies of the build: the first two on top-close-2's routed database, the third on top-rebuild-6's split database. Top-rebuild-7 is ``make build/drv_top/11_split.odb THREADS=12 -o build/drv_lane/views/drv_lane.lef`` at commit 5f660da, the top's eco and split again with the eco's parent step judging slew, on the lane views of lane-rebuild-10; its slack, TNS and hold are the flow's at SS on the extraction of round 2's route, before round 3's repair, and its DRC is the eco route's count. Lane-rebuild-11 is ``make flow-lane THREADS=12`` at commit 5f660da in a clean clone with a copy of the lane's build folder, beside top-rebuild-7: its databases, netlist, DEF and abstract came out byte for byte as lane-rebuild-10's, its GDS and parasitics differ in their dates and two Liberty views in line order, so the build folder keeps lane-rebuild-10's files with lane-rebuild-11's signatures, and its slack, TNS and hold are lane-rebuild-10's. Lane-signoff-14 is the lane's sign-off run on it with ``--record`` (SIGNOFF PASS, 27 checks; runs/excerpts/lane-signoff-14.txt), and lane-scan-shift-1 is checks/scan_shift.sh on its final database (3 chains, 2,188 shift cycles, PASS in 124 s). Top-close-3 is ``make flow-top THREADS=12 -o build/drv_lane/views/drv_lane.lef`` at commit 16599a9 on top-rebuild-7's split database (4,522 s; two rounds of 122 and 85 changed cells and a timing round; both routes 0 violations). Top-signoff-16 is the sign-off run on it with ``--record`` and the pending rows of top-signoff-15 (SIGNOFF FAIL, 26 checks passed; failed: clocks, for its pending row alone; open: slack and electrical; runs/excerpts/top-signoff-16.txt), which renewed runs/signoff.csv: setup at SS in func, TNS over its 45 missing endpoints, hold the dac window at SS; port skew 39.4 ps at FF and hold at FF +5.0 ps pass. Flat-timing-11, level-targets-11, flat-timing-cases-12 and level-targets-cases-11 are the project's checks and their bad inputs on lane-signoff-14 and top-signoff-16. Wire-probe-1 and wire-probe-2 read routed wires on copies of top-close-3's databases. All are in runs/top_close_rounds.rst. Top-scan-shift-14 is checks/scan_shift.sh on a copy of top-close-3's final database, started when the stage ended, beside the sign-off run and the checks (15 chains, 5,728 shift cycles, PASS in 3,020 s of simulation). Ci-6 is ``.ci/run`` on a clean clone of commit c72db9e with an empty HOME and THREADS=8, beside the next close run: 12 of 12 steps passed in about 15 minutes.

@@ -150,3 +150,6 @@ and 74.4 ps at SS, and the latency 13.954 ns. Level-targets-11 reads the top's u
 and the plain column 15.12 um, as before. Of the bad inputs, flat_timing_fclk_late again proves nothing at SS,
 where the design's own window0_hold misses, and every other case of both checks failed its item as it
 must.
+
+Run top-scan-shift-14 is checks/scan_shift.sh on a copy of top-close-3's final database, started when the
+stage ended: 15 chains, 5,728 shift cycles, PASS in 3,020 s of simulation.
