@@ -19,7 +19,7 @@ drv_lane,wire_length_um,213247
 drv_top,bench_frame_ops_per_cycle,2
 drv_top,bench_samples_per_cycle,2
 drv_top,bench_start_latency_ns,13.6286
-drv_top,cell_area_um2,8009.35
+drv_top,cell_area_um2,8010.05
 drv_top,core_area_um2,55305.9
 drv_top,die_area_um2,56115.5
 drv_top,excepted_endpoints,4866
@@ -28,8 +28,8 @@ drv_top,hold_slack_ns,-0.002823
 drv_top,max_delays_ns,0.9412
 drv_top,multicycles,2
 drv_top,period_ns,0.9412
-drv_top,power_mw,97.5639
-drv_top,setup_slack_ns,-0.04529
+drv_top,power_mw,97.5772
+drv_top,setup_slack_ns,-0.045773
 drv_top,synth_cells,51029
 drv_top,timed_endpoints,35698
-drv_top,wire_length_um,791125
+drv_top,wire_length_um,791117

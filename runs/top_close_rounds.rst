@@ -153,3 +153,55 @@ must.
 
 Run top-scan-shift-14 is checks/scan_shift.sh on a copy of top-close-3's final database, started when the
 stage ended: 15 chains, 5,728 shift cycles, PASS in 3,020 s of simulation.
+
+Run top-close-4
+---------------
+
+``make flow-top THREADS=12`` at commit 820c32f, on the same split database, with the lane's stage
+signatures as lane-rebuild-11 left them (make rebuilt nothing but the close stage): 6,017 s in all, three
+rounds that changed the layout and a timing round.
+
+================================ ==========================================================================
+Round                            What the close did (its own figures, SS and FF on the round's extraction)
+================================ ==========================================================================
+1 (19:41, route 20 min)          the same changes as top-close-3's first round: 122 cells
+2 (20:10, route 20 min)          on a route that differs from top-close-3's: ``_49790_`` to INVx5; one
+                                 register's output net over the limit given a repeater at half of 106.1
+                                 um; 30 registers under ``clkbuf_6_40`` on 3 branches started
+                                 beside ``clkbuf_5_20_0``; the branch of ``clkbuf_6_10``'s registers at
+                                 45.8 ps (``i0_data[64]``), its second buffer at no better place; 80 of 81
+                                 hold endpoints mended; 88 cells changed
+3 (20:42, route 20 min)          the scan-enable net of ``load_slew1139`` at 373.9 ps: a repeater at half
+                                 of its 28.0 um route, taking 58 of its loads; the ``clkbuf_6_10`` branch
+                                 at 48.2 ps, no better place; 4 hold endpoints mended; 6 cells changed
+4, timing (21:11)                no pin over the slew limit; no endpoint short of its hold margin; 19
+                                 branch registers over the stage's 38 ps, the worst ``i0_data[64]`` at
+                                 48.1 ps, with no better place for their branches' second buffers; 0 cells
+================================ ==========================================================================
+
+Run top-signoff-17 is the sign-off run on it (``-j 12 --record``, runs/excerpts/top-signoff-17.txt), with
+the pending rows written from top-signoff-16: SIGNOFF FAIL, 26 checks passed; failed: clocks (port skew at
+FF, with no pending row) and electrical (only because nothing fails under its pending row any more);
+open: slack.
+
+============================== ============================== ==============================
+Item (SS unless named)         top-signoff-16 (top-close-3)   top-signoff-17 (top-close-4)
+============================== ============================== ==============================
+setup, func                    -45.3 ps, 45 endpoints         -45.8 ps, 46 endpoints (607 ps)
+hold, FF, func and shift       +5.0 ps                        +4.0 ps
+dac window via the lane view   -3.4 / -2.8 ps                 -3.4 / -2.8 ps
+port skew, core_clk SS/TT/FF   34.4 / 37.6 / 39.4 ps          42.6 / 46.0 / 48.05 ps, 6 over
+clock slew, TT                 33.9 ps                        33.9 ps
+slew, pins over SS / TT / FF   15 / 16 / 21 (359.6 ps at FF)  0 / 0 / 0 (317.0 ps at SS)
+power (TT, workload)           97.56 mW                       97.58 mW
+static drop                    1.128%                         1.128%
+DRC, LVS                       pass                           pass
+============================== ============================== ==============================
+
+The stage's timing round read the port skew miss as sign-off reads it (48.1 against 48.05 ps at FF), so
+its measurement on the extraction agrees with sign-off. Its levers did not reach it: a branch of an
+earlier round can only move its second buffer, and in the bottom rows, the only place the legalizer gives
+it, the registers read the same. The first rounds of top-close-3 and top-close-4 made the same changes by their own lines,
+and their routes left the ``clkbuf_6_10`` branch at 39.4 and 45.8 ps: the detailed router's results
+differ between runs of the same inputs. The top's scan
+shift and flat timing were not run on top-close-4's result.
