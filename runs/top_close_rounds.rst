@@ -204,4 +204,11 @@ earlier round can only move its second buffer, and in the bottom rows, the only 
 it, the registers read the same. The first rounds of top-close-3 and top-close-4 made the same changes by their own lines,
 and their routes left the ``clkbuf_6_10`` branch at 39.4 and 45.8 ps: the detailed router's results
 differ between runs of the same inputs. The top's scan
-shift and flat timing were not run on top-close-4's result.
+shift was not run on top-close-4's result.
+
+Run flat-timing-12 is ``make -k check-flat-timing check-level-targets check-flat-timing-cases
+check-level-targets-cases`` on lane-signoff-14 and top-signoff-17, with level-targets-12: func setup at SS
+-45.8 ps on 45 endpoints (601.3 ps in all), func hold at SS -1.3 ps on 20, the dac window at the top pins;
+hold at FF met in func (+4.0 ps) and in shift (+2.1 ps); core_clk's insertion and skew 448.9 and 68.1 ps
+at SS, the latency 13.954 ns; the level targets as in level-targets-11. Its bad inputs were still running
+when these records were written and are not recorded.
